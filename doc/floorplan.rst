@@ -26,9 +26,10 @@ The target is 54% on a core of 1.6:1, long side east-west.
 The placed cell area is not known at synthesis, so it is predicted from the
 synthesized netlist.
 Every flop is counted at the area of its scan twin (``SDFHx1`` is
-0.3645 um\ :sup:`2` against 0.2916 um\ :sup:`2` for ``DFFHQNx1``), and the
-sum is multiplied by a growth allowance of 1.12 for port buffers, tie
-cells and placement repair.
+0.3645 um\ :sup:`2` against 0.2916 um\ :sup:`2` for ``DFFHQNx1``).
+Placement removes the synthesis buffers and adds port and repair buffers
+in about equal measure, so the growth allowance is 1.0 (``growth`` in
+``flow/outline.tcl``).
 With ``A_c`` the predicted cell area and ``A_m`` the macro area:
 
 ::
@@ -45,9 +46,21 @@ The planning estimate of 6,800 um\ :sup:`2` of placed cells and
 196.51 by 123.66 um.
 Two macros stacked in a column take 84 um, which leaves a central band of
 39.66 um for logic and the clock trunk.
-The RTL as it stands synthesizes to 23,488 um\ :sup:`2` of cells with scan
-flops, about 3.5 times the planning estimate, which gives a core of 297.16 by
-185.76 um and a band of 101.76 um.
+Synthesis is flat (``SYNTH_HIERARCHICAL = 0``), which lets ABC fold the
+inverters behind the flops' ``QN`` outputs into the logic across unit
+boundaries (see the run record Trial synthesis and weight-table depth).
+The RTL as it stands synthesizes flat to 17,871 um\ :sup:`2` of cells with
+scan flops, about 2.6 times the planning estimate, which gives a core of
+267.62 by 167.40 um and a band of 83.40 um (run full-flat).
+
+In the flat netlist only registers, clock gates and macros keep their
+unit's instance name (``u_l1f.``, ``u_inv_l23.`` and so on).
+``flow/outline.tcl`` gives every other cell the unit of the nearest named
+cell, breadth first through nets of up to 32 pins, so that clock, reset and
+enable trees do not carry one unit's area into another's channel.
+Each unit's area goes to its channel; the level-1 forward and inverse units
+are split half and half between the edge channel and the channel beside
+their stores.
 The outline is recomputed from every synthesis until RTL freeze, when its
 figures are fixed in the flow's configuration.
 ``flow/outline.tcl`` prints the cell area, the core size, the band and each

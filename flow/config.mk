@@ -42,7 +42,7 @@ export DONT_USE_CELLS LIB_FILES
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
+export SYNTH_HIERARCHICAL = 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
@@ -85,4 +85,11 @@ export POST_GLOBAL_ROUTE_TCL = $(EAW_ROOT)/flow/post_grt.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(EAW_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(EAW_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# The tree is built of SLVT buffers: the run cts-first had 575 ps of
+# insertion delay with the LVT BUFx24 alone, and the 5% derates on that much
+# clock path below the common point gave 20,655 hold misses before repair.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# With the macros clocked at their registers' arrival, 10 ps of margin over
+# sign-off's own hold check (the run cts-first used 15 ps and added 25,916
+# buffers).
+export HOLD_SLACK_MARGIN = 10

@@ -8,7 +8,7 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_verilog $::env(NETLIST)
-link_design -hier eaw
+link_design eaw
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -47,24 +47,59 @@ proc scan_twin {name} {
   return ""
 }
 
-# unit of an instance: the module of its top-level ancestor
-proc unit_of {inst} {
-  global block
-  set module [$inst getModule]
-  set top [$block getTopModule]
-  if {$module eq $top} {
-    return eaw
+# unit of each instance
+# Synthesis flattens the design, so only registers, clock gates and macros
+# keep their unit's instance name (u_l1f.m0_addr... and so on). Every other
+# cell takes the unit of the nearest named cell, found breadth first through
+# nets of up to 32 pins, so that clock, reset and enable trees do not carry
+# one unit into another.
+proc unit_name {name} {
+  if {[regexp {^(u_[a-z0-9_]+)[./]} $name -> unit]} {
+    return $unit
   }
-  while {1} {
-    set modinst [$module getModInst]
-    set parent [$modinst getParent]
-    if {$parent eq $top} {
-      break
-    }
-    set module $parent
-  }
-  return [list [lindex [split [$module getName] {$}] 0] [$modinst getName]]
+  return ""
 }
+
+proc units_of_instances {} {
+  global block
+  set unit_of [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set unit [unit_name [$inst getName]]
+    if {$unit ne "" && ![[$inst getMaster] isBlock]} {
+      dict set unit_of [$inst getName] $unit
+      lappend queue $inst
+    }
+  }
+  if {![llength $queue]} {
+    error "outline: no instance carries a unit's name"
+  }
+  set head 0
+  while {$head < [llength $queue]} {
+    set inst [lindex $queue $head]
+    incr head
+    set unit [dict get $unit_of [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] > 32} {
+        continue
+      }
+      foreach other $iterms {
+        set neighbour [$other getInst]
+        if {![dict exists $unit_of [$neighbour getName]]} {
+          dict set unit_of [$neighbour getName] $unit
+          lappend queue $neighbour
+        }
+      }
+    }
+  }
+  return $unit_of
+}
+set unit_of [units_of_instances]
 
 # areas by unit
 set cell_area 0.0
@@ -86,7 +121,10 @@ foreach inst [$block getInsts] {
   }
   set area [master_area $master]
   set cell_area [expr {$cell_area + $area}]
-  set unit [unit_of $inst]
+  set unit top
+  if {[dict exists $unit_of [$inst getName]]} {
+    set unit [dict get $unit_of [$inst getName]]
+  }
   if {![dict exists $unit_area $unit]} {
     dict set unit_area $unit 0.0
   }
@@ -97,53 +135,50 @@ foreach inst [$block getInsts] {
 # Level-1 forward and inverse units are split between their horizontal steps
 # at the edge and their vertical steps beside the stores.
 set unit_regions {
-  eaw_regs        *     west   1.0
-  eaw_reset_sync  *     west   1.0
-  eaw_stream_in   *     west   1.0
-  eaw_fwd_l1      *     west   0.5
-  eaw_fwd_l1      *     b      0.5
-  eaw_linestore   *l1f* b      1.0
-  eaw_linestore   *l1d* b      1.0
-  eaw_sequencer   *     center 1.0
-  eaw_clock_gate  *     center 1.0
-  eaw_weight      *     center 1.0
-  eaw_weightstore *     center 1.0
-  eaw_fwd_l23     *     center 1.0
-  eaw_linestore   *wt*  center 1.0
-  eaw_inv_l23     *     d      1.0
-  eaw_band        *     d      1.0
-  eaw_linestore   *l23* d      1.0
-  eaw_linestore   *l1i* d      1.0
-  eaw_inv_l1      *     d      0.5
-  eaw_inv_l1      *     east   0.5
-  eaw_stream_out  *     east   1.0
+  u_regs                  west   1.0
+  u_core_reset_sync       west   1.0
+  u_axil_reset_sync       west   1.0
+  u_core_reset_axil_sync  west   1.0
+  u_stream_in             west   1.0
+  u_fwd_l1                west   0.5
+  u_fwd_l1                b      0.5
+  u_l1f                   b      1.0
+  u_l1d                   b      1.0
+  u_sequencer             center 1.0
+  u_fwd_l23               center 1.0
+  u_wt                    center 1.0
+  u_inv_l23               d      1.0
+  u_l23                   d      1.0
+  u_l1i                   d      1.0
+  u_inv_l1                d      0.5
+  u_inv_l1                east   0.5
+  u_stream_out            east   1.0
 }
 set region_area [dict create west 0.0 b 0.0 center 0.0 d 0.0 east 0.0]
 set fence_area 0.0
 dict for {unit area} $unit_area {
-  lassign $unit module instance
-  if {$module eq "eaw"} {
+  if {$unit eq "top"} {
     dict set region_area center [expr {[dict get $region_area center] + $area}]
     continue
   }
-  if {$module eq "eaw_passthru"} {
+  if {$unit eq "u_passthru"} {
     set fence_area [expr {$fence_area + $area}]
     continue
   }
   set matched 0
-  foreach {pattern instance_pattern region share} $unit_regions {
-    if {$module eq $pattern && [string match $instance_pattern $instance]} {
+  foreach {pattern region share} $unit_regions {
+    if {$unit eq $pattern} {
       dict set region_area $region [expr {[dict get $region_area $region] + $share * $area}]
       set matched 1
     }
   }
   if {!$matched} {
-    puts "outline: $module $instance has no region, counted in the center channel"
+    puts "outline: $unit has no region, counted in the center channel"
     dict set region_area center [expr {[dict get $region_area center] + $area}]
   }
 }
 if {$fence_area == 0.0} {
-  error "outline: no eaw_passthru unit in the netlist"
+  error "outline: no u_passthru unit in the netlist"
 }
 
 # core outline
