@@ -25,6 +25,8 @@ export EAW_SCAN_FREE = 1
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# The kit's fakeram has no layout; sign-off reads it as a black box.
+export GDS_ALLOW_EMPTY = fakeram_256x64
 
 # corners
 export CORNER = WC

@@ -1,5 +1,7 @@
 include = "signoff/eaw.limits.toml"
 design = "design.json"
+# about 150,000 placed cells: every tool gets four times its usual time
+patience = 4
 
 # axil_clk is core_clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axil_clk"]]
