@@ -386,13 +386,30 @@ The tree builder gives the ungated registers and the clock gates one tree
 from that pin, and each clock gate a tree of its own registers.
 Clock wires are estimated on M5 (19 ohm/um) rather than the platform's
 average of 51 ohm/um, because the tree is routed on M4 and above.
+The tree is built of SLVT buffers (``BUFx24`` down to ``BUFx8``): with the
+LVT ``BUFx24`` alone, run ``cts-first`` had 575 ps of insertion delay at the
+slow corner, and run ``full-flat`` had about 450 ps with SLVT.
+Clock gates are not balanced against one another by the tree builder; in
+run ``full-flat`` the registers' arrivals spread over about 200 ps between
+gated subtrees, which is the main source of the hold and setup misses
+after the tree.
 
 The tree builder would put the nine macros on a tree of their own, clocked
 well ahead of the flops.
-Their clock pins are therefore disconnected before the tree is built, and
-each is then joined to the leaf net of its own clock whose driver is
-nearest the pin, so a macro sees the same insertion delay as the flops that
-capture its read data.
+Their clock pins are therefore disconnected before the tree is built.
+Each macro is then clocked through a ``BUFx12f`` of its own, placed at its
+clock pin and fed from the tree net that clocks the gate of most of the
+registers that drive the macro's inputs.
+The macro so captures about one clock gate and its subtree before those
+registers launch, which meets most of its 50 ps of hold without hold
+buffers and costs only the short paths from the registers into the macro.
+The two macros of a store share that gate; the buffer keeps the far one's
+80 um of wire off its 25 fF pin.
+In run ``full-flat`` each macro was joined directly to the leaf net of
+nearest matching arrival, and the wire to the pin made it capture up to
+120 ps after its registers launched at the fast corner; with the buffers
+the macros' arrivals fell 16 to 52 ps before their registers' (slow corner,
+run ``cts-second``).
 
 ``axil_clk`` is ``core_clk`` divided by two outside the block, with rising
 edges aligned, and the two are timed as synchronous.
@@ -404,9 +421,9 @@ The tree builder balances each clock alone, so after the tree is built
 two clocks and delays the ``axil_clk`` root by a chain of ``BUFx4f``
 buffers beside the port until the mean ``axil_clk`` arrival at those
 registers is within half a buffer of the mean ``core_clk`` arrival.
-In run ``cts-first`` the tree gave 523.8 ps at 1,064
-``core_clk`` registers and 340.2 ps at 663 ``axil_clk`` registers, and 11
-buffers brought ``axil_clk`` to 527.9 ps.
+In run ``full-flat`` the tree gave 443.2 ps at 668 ``core_clk`` registers
+and 298.4 ps at 663 ``axil_clk`` registers, and nine buffers brought
+``axil_clk`` to 450.7 ps.
 ``fab_clk`` enters at the south center and serves only the two fences,
 which share no path with the other domains.
 

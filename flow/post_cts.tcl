@@ -26,15 +26,19 @@ proc tree_nets {root} {
 
 # macro clock pins onto the register tree
 # A macro's inputs come from its store's registers, which sit behind the
-# store's clock gates and see the tree's arrival there. Each macro takes the
-# net of its own ungated tree, within 80 um of its clock pin, whose arrival
-# comes nearest 15 ps before the mean arrival at those registers: the macro
-# then captures about when they launch, and its 50 ps of hold is met by a
-# few buffers an input rather than by the whole skew between the trees. A
-# nearer net is preferred at 0.2 ps a micron.
+# store's clock gates. Each macro is clocked through a buffer of its own,
+# placed at its clock pin, from the tree net that clocks the gate of most of
+# those registers: the macro then captures about one gate and its subtree
+# before they launch, so its 50 ps of hold is met by that lead rather than
+# by hold buffers. The two macros of a store share that gate, so without the
+# buffer the far one of the pair took 80 um of wire on its 25 fF pin and
+# came 56 ps late (a trial on the database of the run full-flat). The lead
+# costs only the short paths from the registers into the macro. The run full-flat
+# took the nearest net of matching arrival within 80 um, and its macros'
+# clocks arrived up to 120 ps after their registers' at the fast corner,
+# 67 ps of it on the wire.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set dbu [$block getDbUnitsPerMicron]
 
 proc pin_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
@@ -44,73 +48,96 @@ proc pin_arrival {pin} {
   return $arrival
 }
 
-# mean clock arrival at the registers that feed a macro's inputs
-proc launch_arrival {inst} {
+# the net on the CLK pin of the clock gate above a register, through the
+# gate's subtree of buffers
+proc gate_clock_net {register} {
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$inst findITerm CLK] getNet]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# registers that feed a macro's inputs, their mean clock arrival and the
+# gate clock net that most of them share
+proc macro_launch {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
       lappend inputs [get_pins -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == output"]
     }
   }
-  set clocks {}
-  foreach start [get_fanin -to [lsort -unique $inputs] -startpoints_only -flat] {
-    set start_inst [get_cells -of_objects $start]
-    set clock_pin [get_pins -quiet [get_full_name $start_inst]/CLK]
-    if {[llength $clock_pin]} {
-      lappend clocks $clock_pin
-    }
-  }
   set total 0.0
   set count 0
-  foreach pin [lsort -unique $clocks] {
-    set arrival [pin_arrival $pin]
+  set votes [dict create]
+  foreach start [get_fanin -to [lsort -unique $inputs] -startpoints_only -flat] {
+    set cell [get_cells -of_objects $start]
+    set register [sta::sta_to_db_inst $cell]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$register eq "NULL" || ![llength $clock_pin]} {
+      continue
+    }
+    set arrival [pin_arrival $clock_pin]
     if {$arrival ne ""} {
       set total [expr {$total + $arrival}]
       incr count
     }
+    set net [gate_clock_net $register]
+    if {$net ne ""} {
+      dict incr votes [$net getName]
+    }
   }
-  if {!$count} {
-    error "cts: no clocked register feeds [$inst getName]"
+  if {!$count || ![dict size $votes]} {
+    error "cts: no gated register feeds [$inst getName]"
   }
-  return [list [expr {$total / $count}] $count]
+  set best ""
+  set most 0
+  dict for {net n} $votes {
+    if {$n > $most} {
+      set best $net
+      set most $n
+    }
+  }
+  return [list [expr {$total / $count}] $count [[ord::get_db_block] findNet $best] $most]
 }
 
+set ::eaw_macro_targets {}
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach {pin root} $::eaw_macro_clocks {
   set inst [$pin getInst]
-  lassign [launch_arrival $inst] target registers
+  lassign [macro_launch $inst] target registers net votes
+  set index [llength $::eaw_macro_targets]
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$index]
+  set leaf [odb::dbNet_create $block macro_clknet_$index]
+  $leaf setSigType CLOCK
   lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_cost 1e12
-  set best_arrival 0.0
-  foreach net [tree_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-    if {$distance > 80.0} {
-      continue
-    }
-    set arrival [pin_arrival [get_pins [get_full_name [get_cells [[$driver getInst] getName]]]/[[$driver getMTerm] getName]]]
-    if {$arrival eq ""} {
-      continue
-    }
-    set cost [expr {abs($arrival - ($target - 15.0)) + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_arrival $arrival
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no tree net within 80 um of [$inst getName]"
-  }
-  $pin connect $best
-  puts [format "cts: %s clocked from %s at %.1f ps, its %d launching registers at %.1f ps" \
-    [$inst getName] [$best getName] $best_arrival $registers $target]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $pin connect $leaf
+  lappend ::eaw_macro_targets $pin $target $registers [$net getName] $votes
 }
+detailed_placement
 estimate_parasitics -placement
+foreach {pin target registers net votes} $::eaw_macro_targets {
+  set inst [$pin getInst]
+  set arrival [pin_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/clk]]
+  puts [format "cts: %s clocked from %s (the gate of %d of its %d launching registers), at %.1f ps against %.1f ps at the registers" \
+    [$inst getName] $net $votes $registers $arrival $target]
+}
 
 source $::env(EAW_ROOT)/flow/balance_clocks.tcl
 

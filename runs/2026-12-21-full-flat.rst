@@ -1,0 +1,214 @@
+First full pass of the flat netlist
+===================================
+
+Run ``full-flat``: the whole flow on the RTL and flow of commit
+``5933f0b``: ``make place`` (synthesis, floorplan, timing- and
+routability-driven placement, 8 threads), then the flow's steps called one
+by one on its databases: ``do-cts`` (12 threads), ``do-grt``,
+``do-5_2_route`` with ``DETAILED_ROUTE_END_ITERATION=30``, fill,
+``do-finish`` and ``do-gds`` (14 threads each).
+Its synthesis, floorplan and placement are those of commit ``f2bf033``;
+the commit after it only lets the GDS merge take the fakeram without
+layout.
+Timing below is from ``scripts/timing_report.tcl``, one corner a session,
+mode ``func``, placement parasitics, unless a line says otherwise.
+
+Synthesis and outline
+---------------------
+
+Synthesis is flat from this run on (``SYNTH_HIERARCHICAL = 0``), after the
+run ``route-first`` ran out of memory in detailed routing at 162,187
+synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hierarchy kept (run ``place-idle``)
+     - flat (this run)
+   * - synthesized cells
+     - 162,258
+     - 124,861
+   * - synthesis time
+     - about 10 minutes
+     - 4 minutes 8 seconds
+   * - cell area with scan flops (outline's estimate)
+     - 21,923 um\ :sup:`2`
+     - 17,871 um\ :sup:`2`
+   * - core (width by height)
+     - 289.17 by 180.90 um
+     - 267.62 by 167.40 um
+   * - central band
+     - 96.90 um
+     - 83.40 um
+
+The size check passes on the flat netlist (``signoff run --only size``,
+124,852 cells counted, 117,649 of them logic), so its pending row was removed.
+
+Placement
+---------
+
+.. image:: img/full-flat-place.png
+
+*Placement density after detailed placement (macros dark red, the two
+pass-through fences in the center band).*
+
+Global placement took 38.4 of the 51 minutes.
+Its routability passes ran 6,744 iterations and ended without reaching
+their target:
+
+::
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+   [INFO GPL-1005] Routability final weighted congestion: 1.3767
+
+Global routing later found no overflow at 22.65% of the tracks (below),
+so the routability passes cost about half an hour a run for nothing that
+routing needed; the next pass should place without them.
+
+From ``scripts/check_floorplan.tcl`` on the placed database: utilization
+53.7% (17,754 um\ :sup:`2` of cells, 6,320 um\ :sup:`2` of macros, core
+44,800 um\ :sup:`2`), aspect 1.599, SLVT 0.0% of 122,063 cells, nine
+macros placed and oriented, no cell in a keep-out, pins on their sides,
+signals on M2 to M7, 16 chains in one domain each (``core_clk`` 21,845
+flops in 14, ``fab_clk`` 592 in 1, ``axil_clk`` 736 in 1), fences whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup, slow (ps)
+     - hold, slow (ps)
+     - hold, fast (ps)
+   * - ``core_clk``
+     - +16.7
+     - +9.9
+     - -16.9 (230 endpoints)
+   * - ``axil_clk``
+     - +516.4
+     - +29.5
+     - +8.4
+   * - ``fab_clk``
+     - +208.3
+     - +39.3
+     - +13.7
+
+Clocks are ideal here; the stage's target was -47 ps.
+
+Clock tree
+----------
+
+The tree used SLVT buffers (``CTS_BUF_LIST``) and the hold margin was
+10 ps.
+The tree builder inserted 83 delay buffers; the mean ``core_clk`` arrival
+at the 668 crossing registers was 443.2 ps at the slow corner, against
+523.8 ps in run ``cts-first``, and nine ``BUFx4f`` brought ``axil_clk``
+from 298.4 to 450.7 ps there.
+Each macro was hung on the tree net of matching driver arrival within
+80 um of its clock pin.
+
+::
+
+   [INFO RSZ-0046] Found 14769 endpoints with hold violations.
+       final |       3 |   17742 |            0 |    +5.0% | -96.025 | -34056.508 | u_l1i_ram0.u_macro/we_in
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 17742 hold buffers.
+
+The step took 19.3 minutes and added 17,742 hold buffers (25,916 in run
+``cts-first``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup, slow (ps)
+     - hold, slow (ps)
+     - hold, fast (ps)
+   * - ``core_clk``
+     - -59.8 (47 endpoints, -683.6 total)
+     - -101.4 (807)
+     - -124.8 (5,029, -110.0 ns total)
+   * - ``axil_clk``
+     - +496.7
+     - +21.7
+     - -15.2 (55)
+   * - ``fab_clk``
+     - +211.6
+     - +27.4
+     - +4.2
+
+Worst hold path, fast corner (excerpt):
+
+::
+
+   u_l1i.we_q[0]$_SDFF_PP0_/CLK               317.3  (tick-gated tree)
+   u_l1i_ram0.u_macro/we_in                   393.6  (two hold buffers)
+   clkbuf_leaf_59_core_clk_regs/Y             378.6  (15 loads, 91.6 fF)
+   u_l1i_ram0.u_macro/clk                     445.9  (67.3 ps of wire)
+   library hold time                           50.0
+   slack (VIOLATED)                          -112.3
+
+The macro's leaf was chosen by the arrival at its driver, but the leaf
+also drove the other macro of the pair, 80 um away, and the wire to the
+pin added 67 ps; the macro captured 120 ps after its registers launched.
+Worst setup path, slow corner (excerpt):
+
+::
+
+   u_inv_l1.u_job.slot_pair$_SDFFE_PP0P_/CLK  578.6  (gated tree of u_inv_l1)
+   u_l1i.g_reader[2].fetch[5]$_SDFF_PP0_/D   1417.0
+   u_l1i.g_reader[2].fetch[5]$_SDFF_PP0_/CLK 1382.4  (tick-gated tree of u_l1i)
+   slack (VIOLATED)                           -59.8
+
+The launching register's gated subtree arrives 196 ps after the capturing
+one's: its last leaf buffer alone takes 110 ps on long wires.
+The tree builder does not balance gated subtrees against one another, so
+the skew between units is the largest class of timing miss after the tree.
+
+The flow's own view after its repair (both corners in one session) was
++2.1 ps of setup and -96.0 ps of hold; this report is harsher, as in run
+``cts-first``, and the difference has not been traced.
+
+Macro clocks for the next pass
+------------------------------
+
+``flow/post_cts.tcl`` of the next commit hangs each macro on a buffer of
+its own, placed at its clock pin and fed from the net that clocks the gate
+of most of its launching registers.
+A trial of that script section on this run's tree database (slow
+libraries, placement parasitics, macros taken off and hung again) gave:
+
+::
+
+   cts: u_l1d_ram0.u_macro clocked from clknet_leaf_5_core_clk (the gate of 64 of its 80 launching registers), at 408.3 ps against 457.4 ps at the registers
+   cts: u_l1d_ram1.u_macro clocked from clknet_leaf_5_core_clk (the gate of 64 of its 80 launching registers), at 435.8 ps against 456.8 ps at the registers
+   cts: u_l1i_ram1.u_macro clocked from clknet_leaf_38_core_clk (the gate of 64 of its 80 launching registers), at 452.6 ps against 468.4 ps at the registers
+
+Every macro then captures 16 to 52 ps before its registers launch.
+Without the buffer, the far macro of each pair came up to 56 ps late.
+
+The whole clock-tree step was then run again with that script (run
+``cts-second``: ``do-cts`` at 2 threads in a folder of its own, on this
+run's placed database, beside this run's routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this run
+     - ``cts-second``
+   * - hold endpoints before repair
+     - 14,769
+     - 14,201
+   * - worst hold before repair (flow's view)
+     - -114.0 ps, ``u_l1i_ram0.u_macro/wd_in[52]``
+     - -76.7 ps, ``u_inv_l23.thr_hh[0][11]$_SDFFCE_PN0P_/D``
+   * - hold buffers added
+     - 17,742 (+5.0% area)
+     - 15,888 (+4.5%)
+   * - worst hold left (flow's view)
+     - -96.0 ps, ``u_l1i_ram0.u_macro/we_in``, -34.1 ns total
+     - -48.6 ps, ``u_inv_l23.thr_hh[0][11]$_SDFFCE_PN0P_/D``, -23.2 ns total
+
+The macros no longer lead the hold misses; the misses left are between
+registers of different gated subtrees.
