@@ -388,11 +388,11 @@ Clock wires are estimated on M5 (19 ohm/um) rather than the platform's
 average of 51 ohm/um, because the tree is routed on M4 and above.
 The tree is built of SLVT buffers (``BUFx24`` down to ``BUFx8``): with the
 LVT ``BUFx24`` alone, run ``cts-first`` had 575 ps of insertion delay at the
-slow corner, and run ``full-flat`` had about 450 ps with SLVT.
-Clock gates are not balanced against one another by the tree builder; in
-run ``full-flat`` the registers' arrivals spread over about 200 ps between
-gated subtrees, which is the main source of the hold and setup misses
-after the tree.
+slow corner, and run ``full-flat`` had 443 ps (mean at the crossing
+registers) with SLVT.
+Clock gates are not balanced against one another by the tree builder, and
+in run ``full-flat`` the hold misses left after the tree's repair were
+between registers of different gated subtrees.
 
 The tree builder would put the nine macros on a tree of their own, clocked
 well ahead of the flops.

@@ -117,6 +117,10 @@ Each macro was hung on the tree net of matching driver arrival within
 The step took 19.3 minutes and added 17,742 hold buffers (25,916 in run
 ``cts-first``).
 
+Timing of the tree database, clock wires estimated on M5 as the flow does
+after ``flow/pre_cts.tcl`` (``scripts/timing_report.tcl`` of commit
+after ``1b8ff06``):
+
 .. list-table::
    :header-rows: 1
 
@@ -125,19 +129,29 @@ The step took 19.3 minutes and added 17,742 hold buffers (25,916 in run
      - hold, slow (ps)
      - hold, fast (ps)
    * - ``core_clk``
-     - -59.8 (47 endpoints, -683.6 total)
-     - -101.4 (807)
-     - -124.8 (5,029, -110.0 ns total)
+     - +1.9
+     - -57.4 (308 endpoints, -4.7 ns total)
+     - -93.9 (2,461, -33.0 ns total)
    * - ``axil_clk``
      - +496.7
-     - +21.7
-     - -15.2 (55)
+     - +30.1
+     - +3.8
    * - ``fab_clk``
-     - +211.6
-     - +27.4
-     - +4.2
+     - +206.2
+     - +28.0
+     - +10.2
 
-Worst hold path, fast corner (excerpt):
+The run records ``cts-first`` and this one first read the tree with the
+platform's clock wire estimate (51 ohm/um), which gave -59.8 ps of setup
+and -124.8 ps of hold on this database, 4,780 hold misses of which 2,387
+were scan inputs: the clock port's net alone read 89.6 ps against 23.0 ps,
+and one leaf 93 ps.
+That was the difference from the flow's own view that run ``cts-first``
+left untraced; the report now estimates clock wires as the flow does, and
+sign-off's extracted parasitics decide.
+
+Worst hold path, fast corner, with the platform's clock wire estimate
+(excerpt):
 
 ::
 
@@ -150,24 +164,11 @@ Worst hold path, fast corner (excerpt):
 
 The macro's leaf was chosen by the arrival at its driver, but the leaf
 also drove the other macro of the pair, 80 um away, and the wire to the
-pin added 67 ps; the macro captured 120 ps after its registers launched.
-Worst setup path, slow corner (excerpt):
-
-::
-
-   u_inv_l1.u_job.slot_pair$_SDFFE_PP0P_/CLK  578.6  (gated tree of u_inv_l1)
-   u_l1i.g_reader[2].fetch[5]$_SDFF_PP0_/D   1417.0
-   u_l1i.g_reader[2].fetch[5]$_SDFF_PP0_/CLK 1382.4  (tick-gated tree of u_l1i)
-   slack (VIOLATED)                           -59.8
-
-The launching register's gated subtree arrives 196 ps after the capturing
-one's: its last leaf buffer alone takes 110 ps on long wires.
-The tree builder does not balance gated subtrees against one another, so
-the skew between units is the largest class of timing miss after the tree.
-
-The flow's own view after its repair (both corners in one session) was
-+2.1 ps of setup and -96.0 ps of hold; this report is harsher, as in run
-``cts-first``, and the difference has not been traced.
+pin added 67 ps, so the macro captured well after its registers launched.
+The other hold misses are between registers of different gated subtrees:
+the tree builder balances each gate's subtree alone, so registers of
+different gates differ in arrival, and the derates
+act on all of the clock path below the port.
 
 Macro clocks for the next pass
 ------------------------------
@@ -209,6 +210,15 @@ run's placed database, beside this run's routing):
    * - worst hold left (flow's view)
      - -96.0 ps, ``u_l1i_ram0.u_macro/we_in``, -34.1 ns total
      - -48.6 ps, ``u_inv_l23.thr_hh[0][11]$_SDFFCE_PN0P_/D``, -23.2 ns total
+   * - fast hold, ``scripts/timing_report.tcl``
+     - -93.9 ps, 2,461 endpoints, -33.0 ns total
+     - -48.6 ps, 2,132 endpoints, -22.5 ns total
+   * - slow hold, ``scripts/timing_report.tcl``
+     - -57.4 ps, 308 endpoints
+     - -42.2 ps, 233 endpoints
+   * - slow setup, ``scripts/timing_report.tcl``
+     - +1.9 ps
+     - +1.9 ps
 
 The macros no longer lead the hold misses; the misses left are between
 registers of different gated subtrees.

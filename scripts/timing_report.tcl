@@ -11,6 +11,10 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# clock wires as the flow estimates them after flow/pre_cts.tcl; with the
+# platform's 51 ohm/um a long clock net read up to 66 ps slower (run
+# full-flat)
+set_wire_rc -clock -layer M5
 # after the clock tree the SDC propagates the clocks
 if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
   set ::clock_tree_built 1
