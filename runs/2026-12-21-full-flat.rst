@@ -118,8 +118,7 @@ The step took 19.3 minutes and added 17,742 hold buffers (25,916 in run
 ``cts-first``).
 
 Timing of the tree database, clock wires estimated on M5 as the flow does
-after ``flow/pre_cts.tcl`` (``scripts/timing_report.tcl`` of commit
-after ``1b8ff06``):
+after ``flow/pre_cts.tcl`` (``scripts/timing_report.tcl`` of commit ``1de5fb9``):
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +221,59 @@ run's placed database, beside this run's routing):
 
 The macros no longer lead the hold misses; the misses left are between
 registers of different gated subtrees.
+
+Global routing
+--------------
+
+``do-grt`` (14 threads) took 14.4 minutes at a peak of 3.9 GB, nine of them
+in pin access.
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              978005        409041           41.82%             0 /  0 /  0
+   M3             1392356        517982           37.20%             0 /  0 /  0
+   M4             1071296        225847           21.08%             0 /  0 /  0
+   M5             1099054        154234           14.03%             0 /  0 /  0
+   M6              761563         54713            7.18%             0 /  0 /  0
+   M7              812715         23267            2.86%             0 /  0 /  0
+   Total          6114989       1385084           22.65%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1024963 um
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO RSZ-0094] Found 22 endpoints with setup violations.
+
+The setup repair after it resized 26 cells and added 3 buffers; the
+design then had 143,732 instances.
+
+Detailed routing
+----------------
+
+The first try (``DETAILED_ROUTE_END_ITERATION=30``, 14 threads) had a swap
+file of 64 GB beside the machine's 47 GB, after run ``route-first`` was
+stopped for want of memory; it was not used.
+Pin access took 10 minutes and the first pass 61 minutes, at a peak of
+44.4 GB:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 36690.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      1      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0      0    328      0    238      0      7      0      1      0
+   EOL                  0      0   1683      0    311      0    164      0      8      0      1      0      1
+   Metal Spacing      107      0    864      0   2192      0    557      0    113      0     35      0      1
+   Recheck             42      0   7182      0   4226      0    716      0     81      0      4      0      0
+   Short                0      1   3478    117    873     40    362     24    139      2      7      0      0
+   eolKeepOut           0      0  10803      0   1148      0    791      0     36      0      3      0      3
+   [INFO DRT-0267] cpu time = 12:34:32, elapsed time = 01:01:15, memory = 40674.02 (MB), peak = 44396.19 (MB)
+
+Two thirds of the violations are on M2, the most used layer, where the
+cells' pins are reached; the repair passes after the first would take some
+hours at this rate, which the session did not have.
+The try was stopped as its second pass began, and detailed routing was run
+again with ``DETAILED_ROUTE_END_ITERATION=1``, which repeats the first pass
+and keeps its result, so that the GDS and the whole sign-off run could be
+made on this database, violations and all.
+Closure needs fewer cells, less demand on M2 (global-route adjustments that
+move wiring up, lower density beside the macros) and the router's repair
+passes run to the end.

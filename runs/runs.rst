@@ -119,3 +119,53 @@ column says otherwise; hold is the worst over both corners.
      - not run
      -
      - CI from a clean clone with coverage: 28.9 minutes (function checks 9, flow 28.9 beside them), ``ci: 4 passed, 0 failed``; no record
+   * - ci-flat
+     - ``f2bf033``
+     - global placement, not timing-driven (CI)
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - CI from a clean clone with flat synthesis: 26.7 minutes beside run full-flat's placement, ``ci: 4 passed, 0 failed``; no record
+   * - full-flat, placement
+     - ``f2bf033``
+     - timing- and routability-driven placement (ideal clocks)
+     - +16.7
+     - 0
+     - -16.9 (fast, before repair)
+     - not run
+     - not run
+     - 124,861 synthesized, 122,063 placed; utilization 53.7%
+     - First full pass of the flat netlist
+   * - full-flat, clock tree
+     - ``f2bf033``
+     - clock tree and its repair
+     - +1.9
+     - 0
+     - -93.9 (fast, 2,461 endpoints)
+     - not run
+     - not run
+     - 17,742 hold buffers (+5.0% area)
+     - First full pass of the flat netlist
+   * - cts-second
+     - ``1b8ff06``
+     - clock tree and its repair, on run full-flat's placement
+     - +1.9
+     - 0
+     - -48.6 (fast, 2,132 endpoints)
+     - not run
+     - not run
+     - 15,888 hold buffers (+4.5% area)
+     - First full pass of the flat netlist
+   * - full-flat, global route
+     - ``5933f0b``
+     - global routing with setup repair
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 143,732 instances, 1.02 m of wire, 22.65% of the tracks
+     - First full pass of the flat netlist
