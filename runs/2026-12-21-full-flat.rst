@@ -245,6 +245,12 @@ in pin access.
 The setup repair after it resized 26 cells and added 3 buffers; the
 design then had 143,732 instances.
 
+.. image:: img/full-flat-rudy.png
+
+*Estimated congestion (RUDY) on the global-route database. The hot
+stripes are the macros' pin edges, where each column's 80 signals a macro
+meet the rows beside it, and the pass-through fences in the center band.*
+
 Detailed routing
 ----------------
 
