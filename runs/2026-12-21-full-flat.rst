@@ -248,7 +248,7 @@ design then had 143,732 instances.
 .. image:: img/full-flat-rudy.png
 
 *Estimated congestion (RUDY) on the global-route database. The hot
-stripes are the macros' pin edges, where each column's 80 signals a macro
+stripes are the macros' pin edges, where each macro's signals
 meet the rows beside it, and the pass-through fences in the center band.*
 
 Detailed routing
