@@ -61,12 +61,16 @@ set step 0.0
 set balance_buffers {}
 while {$core_arrival - $axil_arrival > $step / 2} {
   insert_buffer -buffer_cell $balance_buffer -net [$root getName] -location [list $x $y] \
-    -buffer_name axil_balance -net_name axil_balance
+    -buffer_name axil_balance_buf -net_name axil_balance_net
   # the tool appends a number to both names, and which side keeps the old
-  # net depends on the driver, so the new buffer is found by its name
+  # net depends on the driver, so the new buffer is found by its name; the
+  # buffer and net names differ, since in run full-flat one name for both
+  # (axil_balance12127) stopped Yosys from reading the final netlist
+  # ("Cannot add cell ... because a signal with the same name was already
+  # created")
   set buffer ""
   foreach inst [$block getInsts] {
-    if {[string match axil_balance* [$inst getName]] && [$inst getName] ni $balance_buffers} {
+    if {[string match axil_balance_buf* [$inst getName]] && [$inst getName] ni $balance_buffers} {
       set buffer $inst
     }
   }

@@ -277,9 +277,34 @@ Two thirds of the violations are on M2, the most used layer, where the
 cells' pins are reached; the repair passes after the first would take some
 hours at this rate, which the session did not have.
 The try was stopped as its second pass began, and detailed routing was run
-again with ``DETAILED_ROUTE_END_ITERATION=1``, which repeats the first pass
-and keeps its result, so that the GDS and the whole sign-off run could be
-made on this database, violations and all.
+again with ``DETAILED_ROUTE_END_ITERATION=1``, to keep the first pass's
+result and make the GDS and the sign-off run on it, violations and all.
+The router takes that number as the index of its last pass, so the second
+try ran passes 0 and 1; its first pass repeated the first try's exactly
+(36,690 violations).
 Closure needs fewer cells, less demand on M2 (global-route adjustments that
 move wiring up, lower density beside the macros) and the router's repair
 passes run to the end.
+
+The second try took 1 hour 55 minutes at a peak of 45.5 GB (2 GB of it in
+swap while a CI test ran beside it); its second pass took 68 minutes and
+left 4,307 violations:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 4307.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     93      0     40      0      1      0
+   EOL                  0    257      0     60      0     31      0      0      0      0
+   Metal Spacing       27     81      0    669      0     73      0     27      0      2
+   Recheck             26    625      0    443      0     52      0      0      0      0
+   Short                0    140      3    132      0     28      0      0      0      0
+   eolKeepOut           0   1161      0    204      0    132      0      0      0      0
+   [INFO DRT-0267] cpu time = 14:22:54, elapsed time = 01:08:19, memory = 41911.16 (MB), peak = 45539.13 (MB)
+   Total wire length = 795459 um.
+   [INFO ANT-0002] Found 0 net violations.
+
+The fill-cell, density-fill and final steps followed; the final step wrote
+``6_final.odb``, ``6_final.def`` and ``6_final.v`` and was stopped in its
+own extraction and reports, which sign-off does again, to leave the time
+to sign-off; ``do-gds`` then streamed the GDS.

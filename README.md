@@ -10,49 +10,53 @@ The block is flat on ASAP7 with nine `fakeram_256x64` line stores, and it
 also carries the capture front end's 288-bit write path to the memory fabric
 through two `fab_clk` register stages each way.
 
-![placed layout](runs/img/place-idle.png)
+![placed layout](runs/img/full-flat-place.png)
 
-*Placement density of run place-idle (macros dark red, the two
+*Placement density of run full-flat (macros dark red, the two
 pass-through fences in the center band).*
 
 ## Status
 
 The design is **not signed off**.
 The RTL, testbench, reference model, constraints and the flow through global
-placement are in place and run in CI.
-This version has also been taken through the clock tree and global routing
-(runs cts-first and route-first), which show the classes of violation that
-closure must remove: a cell count far above the plan, at which detailed
-routing needs more memory than the machine has, hold at the macro inputs
-and after the derates on a deep clock tree, and setup at the clock-gate
-enables.
-Detailed routing, the GDS and the whole sign-off run have not been
-completed on this version.
+placement are in place and run in CI; synthesis is flat.
+Run full-flat has taken this version through placement, the clock tree,
+global routing, two passes of detailed routing, fill and the GDS.
+The classes of violation that closure must remove are: a cell count 2.6
+times the plan, at which detailed routing needs 44 GB and its first pass
+leaves 36,690 violations, two thirds of them on M2 (4,307 after the second
+pass); hold misses between
+registers of different gated clock subtrees after the tree's repair; and
+the hold of the macros' inputs, which the next commit's macro clocking
+roughly halves (run cts-second).
+@SIGNOFF_STATE@
+RTL freeze has not been declared: the results call for a smaller netlist
+(line stores and lifting steps) and fewer, larger clock gates first.
 Figures below name the run that made them; the run table in `runs/`
 gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz at SS, 0.63 V, 100 C | placed WNS +53.4 ps, TNS 0 with timing-driven placement and ideal clocks (target of this stage -47 ps) | place-idle |
-| AXI4-Lite, fabric clocks | 530 MHz, 1.0 GHz | placed WNS +469.0 ps, +210.4 ps | place-idle |
-| hold, fast corner | met | -15.8 ps on 199 endpoints before hold repair (place-idle); -127.2 ps on 3,858 endpoints after the clock tree and its repair (25,916 hold buffers), worst at the macro inputs | place-idle, cts-first |
-| setup after the clock tree, slow corner | met | -30.8 ps on 47 endpoints after the tree's repair; the flow's own view +1.0 ps after the repair at global route | cts-first, route-first |
-| routing | no overflow, DRC clean | global route: no overflow, 1.21 m of wire, 22% of the tracks; detailed routing ran out of the machine's 47 GB in its first pass | route-first |
+| core clock | 1.06 GHz at SS, 0.63 V, 100 C | placed WNS +16.7 ps, TNS 0 with ideal clocks; +1.9 ps after the clock tree and its repair (placement parasitics, clock wires on M5) | full-flat |
+| AXI4-Lite, fabric clocks | 530 MHz, 1.0 GHz | after the tree WNS +496.7 ps, +206.2 ps | full-flat |
+| hold, fast corner | met | after the tree's repair (17,742 hold buffers) -93.9 ps on 2,461 endpoints; -48.6 ps on 2,132 with the macros clocked from their registers' gate net (15,888 hold buffers) | full-flat, cts-second |
+| routing | no overflow, DRC clean | global route: no overflow, 1.02 m of wire, 22.65% of the tracks; detailed routing: 36,690 violations after its first pass, 4,307 after its second (1 hour 55 minutes, 45.5 GB peak), stopped there for time; no antenna violation | full-flat |
 | testbench on RTL | all runs pass | 12 of 12 pass | signoff bench |
+| testbench on the synthesized netlist | all runs pass | 12 of 12 pass (three random starts and all ones) | signoff gatesim, full-flat synthesis |
 | mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 caught; five survivors, each explained in the verification plan | signoff mutants |
 | frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,111) | bench workload |
 | latency | `7 * line_period + C`, `C` at most 200 | `7 * 512 + 200` cycles (3,784) | bench workload |
-| cells | about 48,000 (the locked limits plan 96,000) | 162,258 synthesized (`WEIGHT_DEPTH` 16), 156,949 placed; the size check counts 152,790 without buffers against its bar of 144,000; flat synthesis gives 124,861, which the floorplan script cannot take yet | place-idle, trial synthesis |
-| utilization | 54% | 53.1% | place-idle |
-| aspect ratio | about 1.6:1, long side east-west | 1.599 (289.17 x 180.90 um core) | place-idle |
-| SLVT share | at most 25% of cells | 0.0% of 156,949 | place-idle |
-| no control output unknown after reset | four-state simulation | `XPROP PASS` on the placed netlist | place-idle |
-| scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,871 flops, on the placed netlist | place-idle |
+| cells | about 48,000 (the locked limits plan 96,000) | 124,861 synthesized flat (`WEIGHT_DEPTH` 16), 122,063 placed, 143,732 instances after the tree and global routing; the size check passes (bar 1.5 times the locked plan) | full-flat |
+| utilization | 54% | 53.7% placed | full-flat |
+| aspect ratio | about 1.6:1, long side east-west | 1.599 (267.62 x 167.40 um core) | full-flat |
+| SLVT share | at most 25% of cells | 0.0% of 122,063 placed (the clock tree's buffers are SLVT) | full-flat |
+| no control output unknown after reset | four-state simulation | `XPROP PASS` on the placed netlist | full-flat |
+| scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,173 flops, on the placed netlist | full-flat |
 | RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| static IR drop | 3% per rail | @IR@ | @IR_RUN@ |
+| DRC, LVS | clean | @DECKS@ | @DECKS_RUN@ |
 | 256x128 references | none | the kit copy has no 256x128 view | kit set-up |
-| CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 28.9 minutes from a clean clone; the flow through placement is the long branch | ci-final |
+| CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 26.7 minutes from a clean clone, beside another run; the flow through placement is the long branch | ci-flat |
 
 Open items are listed with their figures in `signoff/pending`.
 
@@ -80,6 +84,9 @@ The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` is a sign-off.
+Detailed routing of this netlist peaked at 44.4 GB (run full-flat), so
+`make signoff` needs a machine of 48 GB or more; the run here had a 64 GB
+swap file beside 47 GB, which it did not use.
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
