@@ -308,3 +308,96 @@ The fill-cell, density-fill and final steps followed; the final step wrote
 ``6_final.odb``, ``6_final.def`` and ``6_final.v`` and was stopped in its
 own extraction and reports, which sign-off does again, to leave the time
 to sign-off; ``do-gds`` then streamed the GDS.
+
+Sign-off
+--------
+
+.. image:: img/full-flat-final.png
+
+*Placement density of the final database; the dark patches are where the
+tree's hold buffers went.*
+
+For time, the whole set of sign-off checks was started as partial runs side
+by side on the final database, each with its own output folder
+(``signoff run signoff/eaw.toml --only GROUPS --out build/so_NAME``):
+``timing`` (4 cores), ``layout`` (3), ``logic,gatesim`` (3),
+``decks`` (3, once the GDS was streamed) and the function and project
+checks (2).
+No single whole run was made, and the session ended before some checks
+finished; those are named below as not finished.
+
+The first runs showed that four ``axil_clk`` balance nets had the names of
+their buffers (``axil_balance12127`` and so on), which kept Yosys from
+reading the final netlist: ``equiv``, ``rtl``, ``structure``,
+``crossings``, ``gatesim`` on the final netlist, ``power`` and ``ir``
+stopped with
+
+::
+
+   ERROR: Cannot add cell `\axil_balance12127' because a signal with the same name was already created
+
+and ``parasitics`` found those four nets without parasitics.
+``flow/eco/net_names.tcl`` renamed the four nets on the final database
+(names only), and ``logic,gatesim,power,ir`` were run again on it
+(``build/so_eco``); the flow now names the buffers and nets apart.
+The GDS was streamed before the rename; net names are not in it.
+
+Results, as each check printed them (``SS``, ``TT``, ``FF`` are the slow,
+typical and fast corners):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   ERROR record       runs/signoff.csv has no row for eaw: run once with --record, and commit it
+   PASS  size         2 of 2 items passed
+   PASS  equiv        6 of 6 items passed          (after the rename)
+   PASS  crossings    4 of 4 items passed          (after the rename)
+   FAIL  structure    4 of 6 items passed          (after the rename)
+           fail constant_output: 10 constant outputs not listed under [[allow]] what = "constant_output": s_axil_bresp[0], s_axil_rdata[20], ...
+           fail unread_input: 17 unread inputs not listed under [[allow]] what = "unread_input": s_axil_araddr[0], s_axil_araddr[1], ...
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  corners      11 of 11 items passed
+   FAIL  parasitics   0 of 3 items passed          (the four nets above, before the rename)
+   FAIL  slack        30 of 42 items passed
+           fail hold/func/SS: -0.05806 ns, u_l1d.m0_addr[2]$_SDFF_PP0_/QN to u_l1d_ram0.u_macro/addr_in[2]; 370 of 47312 endpoints miss, by 5.512 ns in all
+           fail hold/func/TT: -0.074272 ns, same path; 951 of 47312 endpoints miss, by 12.24 ns in all
+           fail hold/func/FF: -0.08703 ns, same path; 2467 of 47312 endpoints miss, by 31.36 ns in all
+           fail output_setup/shift/SS: -1.4271 ns, core_rst_n to m_axis_tvalid; 8 of 364 endpoints miss
+           fail hold/shift/SS: -0.085312 ns, scan_in[5] to u_l1f.g_reader[0].load_q[1]$_SDFF_PP0_/SI; 384 of 47328 endpoints miss
+           fail output_hold/shift/SS: -0.14457 ns, u_passthru.pt_n_data[140]$_DFF_P_/QN to pt_n_data[140]; 297 of 364 endpoints miss
+           (and the same three classes in shift at TT and FF)
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 78 pins over; worst u_inv_l1.u_clock_gate.u_icg/SE 0.6585 ns (at most 0.32)
+           (55 pins at TT, 62 at FF, and the same in shift)
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 143 shorts: VSS to _078422_ to _078491_ to clknet_0_u_l23.g_reader[3].g_buffer[1].buffer_clk, ...
+
+Setup passed in mode ``func`` at all three corners with extracted
+parasitics; the misses are hold at the macro inputs and between gated
+subtrees (the class that the next commit's macro clocking and a balanced
+tree address), the shift mode's output budgets and the reset-to-output path
+there, the slew of the clock gates' test-enable net, and the router's
+shorts.
+
+The project's own checks (``scripts/own_checks.sh``) on the final database
+after the rename: ``SCAN PASS`` (16 chains, 23,173 flops), ``XPROP PASS``,
+and the floorplan check passes but for utilization, 59.8% (20,490
+um\ :sup:`2` of cells, 6,320 um\ :sup:`2` of macros, 44,800 um\ :sup:`2`
+of core) against 54 +- 2, since the tree and its 17,742 hold buffers added
+2,736 um\ :sup:`2` of cells after placement; SLVT was 2.6% of 144,324
+cells.
+For 54% at about 1.6:1 that cell area needs a core of 281.178 by
+176.58 um (die 285.498 by 180.90 um).
+
+Not finished when the session ended: ``routing`` and ``power``, ``ir``,
+``rtl`` and ``gatesim`` on the renamed database, ``clocks``, ``sdc``,
+``constrained`` and ``exceptions`` in the timing run, and ``drc``.
+

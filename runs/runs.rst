@@ -169,3 +169,13 @@ column says otherwise; hold is the worst over both corners.
      - not run
      - 143,732 instances, 1.02 m of wire, 22.65% of the tracks
      - First full pass of the flat netlist
+   * - full-flat, detailed route to GDS
+     - ``5933f0b``
+     - two passes of detailed routing, fill, GDS; sign-off checks as partial runs
+     - met in ``func`` at SS, TT, FF (sign-off, extracted)
+     - 0 in ``func``
+     - -87.0 (FF, 2,467 endpoints)
+     - 0
+     - 4,307 router violations; 143 LVS shorts
+     - 144,324 cells, 20,490 um2 of cells; utilization 59.8%
+     - First full pass of the flat netlist
