@@ -24,7 +24,7 @@ placement are in place and run in CI; synthesis is flat.
 Run full-flat has taken this version through placement, the clock tree,
 global routing, two passes of detailed routing, fill and the GDS.
 The classes of violation that closure must remove are: a cell count 2.6
-times the plan, at which detailed routing needs 44 GB and its first pass
+times the plan, at which detailed routing needs 45 GB and its first pass
 leaves 36,690 violations, two thirds of them on M2 (4,307 after the second
 pass); hold misses between
 registers of different gated clock subtrees after the tree's repair; and
@@ -101,9 +101,10 @@ The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` is a sign-off.
-Detailed routing of this netlist peaked at 44.4 GB (run full-flat), so
+Detailed routing of this netlist peaked at 45.5 GB (run full-flat), so
 `make signoff` needs a machine of 48 GB or more; the run here had a 64 GB
-swap file beside 47 GB, which it did not use.
+swap file beside 47 GB, of which it used 2 GB while a CI test ran beside
+it.
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
