@@ -379,6 +379,14 @@ typical and fast corners):
            (55 pins at TT, 62 at FF, and the same in shift)
    FAIL  lvs          6 of 7 items passed
            fail shorts: 143 shorts: VSS to _078422_ to _078491_ to clknet_0_u_l23.g_reader[3].g_buffer[1].buffer_clk, ...
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          22 of 22 items passed
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/TT: 74.91 ps (at most 60), u_inv_l23.u_datapath.u_vertical_predict.u_ratio.lower_select[1]$_DFF_P_/CLK; 8 of 23179 pins over
+           (the same in shift)
+   PASS  gatesim      24 of 24 items passed        (after the rename: synthesized and final netlists)
+   PASS  power        5 of 5 items passed          (after the rename)
 
 Setup passed in mode ``func`` at all three corners with extracted
 parasitics; the misses are hold at the macro inputs and between gated
@@ -397,7 +405,6 @@ cells.
 For 54% at about 1.6:1 that cell area needs a core of 281.178 by
 176.58 um (die 285.498 by 180.90 um).
 
-Not finished when the session ended: ``routing`` and ``power``, ``ir``,
-``rtl`` and ``gatesim`` on the renamed database, ``clocks``, ``sdc``,
-``constrained`` and ``exceptions`` in the timing run, and ``drc``.
+Not finished when the session ended: ``routing``, ``ir`` and ``rtl`` on
+the renamed database, and ``drc``.
 

@@ -34,11 +34,13 @@ Every sign-off check was then run on the final database, as partial runs
 side by side for time (run full-flat); no single whole run with one verdict
 has been made yet.
 Setup is met in mode `func` at the slow, typical and fast corners with
-extracted parasitics, and equivalence, crossings, size, placement, grid,
-macros, corners, bench, coverage and mutants pass.
+extracted parasitics, and equivalence, crossings, size, the bench on the
+synthesized and final netlists, power, placement, grid, macros, corners,
+constraints, exceptions, bench, coverage and mutants pass.
 The misses, each in `signoff/pending`, are hold (-87.0 ps at the fast
 corner, worst into a macro), the shift mode's reset-to-output and
-pass-through output budgets, the slew of the clock gates' test-enable net,
+pass-through output budgets, the slew of the clock gates' test-enable net
+and of eight register clock pins,
 143 shorts left by the router, ten constant and 17 unread AXI4-Lite bits
 not yet listed as allowed, four nets named as their buffers (renamed by an
 ECO stage on the final database), and the run record's reference row.
