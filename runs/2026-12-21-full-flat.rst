@@ -387,6 +387,9 @@ typical and fast corners):
            (the same in shift)
    PASS  gatesim      24 of 24 items passed        (after the rename: synthesized and final netlists)
    PASS  power        5 of 5 items passed          (after the rename)
+   PASS  ir           2 of 2 items passed          (after the rename)
+           VDD: Total power 8.80e-02 W, Worstcase IR drop 9.62e-03 V, Percentage drop 1.37 %
+           VSS: Worstcase IR drop 9.45e-03 V, Percentage drop 1.35 %   (from the IR tool's logs)
 
 Setup passed in mode ``func`` at all three corners with extracted
 parasitics; the misses are hold at the macro inputs and between gated
@@ -405,6 +408,6 @@ cells.
 For 54% at about 1.6:1 that cell area needs a core of 281.178 by
 176.58 um (die 285.498 by 180.90 um).
 
-Not finished when the session ended: ``routing``, ``ir`` and ``rtl`` on
-the renamed database, and ``drc``.
+Not finished when the session ended: ``routing`` and ``rtl`` on the
+renamed database, and ``drc``.
 

@@ -36,7 +36,8 @@ has been made yet.
 Setup is met in mode `func` at the slow, typical and fast corners with
 extracted parasitics, and equivalence, crossings, size, the bench on the
 synthesized and final netlists, power, placement, grid, macros, corners,
-constraints, exceptions, bench, coverage and mutants pass.
+constraints, exceptions, static IR drop, bench, coverage and mutants
+pass.
 The misses, each in `signoff/pending`, are hold (-87.0 ps at the fast
 corner, worst into a macro), the shift mode's reset-to-output and
 pass-through output budgets, the slew of the clock gates' test-enable net
@@ -72,7 +73,7 @@ gives each run's commit.
 | no control output unknown after reset | four-state simulation | `XPROP PASS` on the final netlist (and on the placed one) | full-flat |
 | scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,173 flops, on the final netlist (and on the placed one) | full-flat |
 | RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage |
-| static IR drop | 3% per rail | not judged: the first try could not read the final netlist (a net named as its buffer), and the try after the rename had not finished | full-flat |
+| static IR drop | 3% per rail | 1.37% on VDD (9.62 mV), 1.35% on VSS (9.45 mV), static, at 88.0 mW of workload power (the IR tool's log); `ir` and `power` pass | full-flat |
 | DRC, LVS | clean | LVS: 143 shorts; DRC had not finished when the session ended | full-flat |
 | 256x128 references | none | the kit copy has no 256x128 view | kit set-up |
 | CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 26.7 minutes from a clean clone, beside another run; the flow through placement is the long branch | ci-flat |
