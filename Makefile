@@ -34,7 +34,7 @@ $(LAYOUT)/layout.tcl: $(RESULTS)/1_synth.odb flow/outline.tcl
 # The flow tracks its own hook files, not the scan and layout inputs, so the
 # first floorplan step is redone here when they change.
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(LAYOUT)/layout.tcl flow/pins.tcl flow/scan_replace.tcl
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(LAYOUT)/layout.tcl flow/pins.tcl flow/scan_replace.tcl flow/fastroute.tcl
 	$(ORFS) clean_floorplan
 	$(ORFS) $@
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/fences.tcl flow/pdn.tcl

@@ -83,6 +83,12 @@ set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}]
 
 # scan inputs
 # scan_in reaches only the SI pins, which capture nothing while scan_en is
-# held low, so it is bounded like an asynchronous input.
+# held low, so it is bounded like an asynchronous input. With scan_en free in
+# the flow, its hold is timed as in shift, so that repair covers the first
+# flop of each chain.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
+if {[info exists ::env(EAW_SCAN_FREE)]} {
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+} else {
+  set_false_path -hold -from [get_ports scan_in*]
+}

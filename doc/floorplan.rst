@@ -10,8 +10,8 @@ The 288-bit fabric write path crosses the block south to north through the
 center, and its credit return runs north to south beside it.
 
 The floorplan is built by the flow's own scripts, which find every object
-by query: ``flow/outline.tcl`` sizes the outline and channels from the
-synthesized netlist, ``flow/pins.tcl`` places the ports, ``flow/macros.tcl``
+by query: ``flow/outline.tcl`` sizes the channels within the fixed outline
+from the synthesized netlist, ``flow/pins.tcl`` places the ports, ``flow/macros.tcl``
 places the macros and the pass-through fences, ``flow/pdn.tcl`` builds the
 power grid, and ``flow/scan_replace.tcl`` and ``flow/scan_stitch.tcl``
 insert the scan chains.
@@ -20,38 +20,50 @@ Outline
 -------
 
 Utilization is the area of the standard cells (without taps, fill and
-decap) plus the macros, over the core area, on the placed design with scan.
-The target is 54% on a core of 1.6:1, long side east-west.
+decap) plus the macros, over the core area.
+The target is 54% on a core of 1.6:1, long side east-west, on the final
+database, once the clock tree and the hold buffers are in.
 
-The placed cell area is not known at synthesis, so it is predicted from the
-synthesized netlist.
-Every flop is counted at the area of its scan twin (``SDFHx1`` is
-0.3645 um\ :sup:`2` against 0.2916 um\ :sup:`2` for ``DFFHQNx1``).
-Placement removes the synthesis buffers and adds port and repair buffers
-in about equal measure, so the growth allowance is 1.0 (``growth`` in
-``flow/outline.tcl``).
-With ``A_c`` the predicted cell area and ``A_m`` the macro area:
+The outline is fixed at RTL freeze from the final database of run
+full-flat, the first pass of the frozen RTL to GDS:
 
-::
+.. list-table::
+   :header-rows: 1
 
-   A_core = (A_c + A_m) / 0.54
-   H      = sqrt(A_core / 1.6), rounded up to a pair of rows (0.54 um)
-   W      = A_core / H, rounded up to a site (0.054 um)
+   * - item
+     - value
+   * - standard-cell area after the tree and repair
+     - 20,490 um\ :sup:`2`
+   * - macro area (nine of 16.72 by 42.0 um)
+     - 6,320 um\ :sup:`2`
+   * - core
+     - 281.178 by 176.58 um (1.59:1), 49,650 um\ :sup:`2`
+   * - die
+     - 285.498 by 180.90 um
+   * - utilization at that area
+     - 54.0%
 
+The core height is a whole number of row pairs (327 of 0.54 um) and the
+width a whole number of sites (5,207 of 0.054 um).
 The die adds a margin of 2.16 um on every side, which is a whole number of
 rows, sites and M4 and M5 tracks.
-
-The planning estimate of 6,800 um\ :sup:`2` of placed cells and
-6,320 um\ :sup:`2` of macros (nine of 16.72 by 42.0 um) gives a core of
-196.51 by 123.66 um.
 Two macros stacked in a column take 84 um, which leaves a central band of
-39.66 um for logic and the clock trunk.
+92.58 um for logic, the pass-through fences and the clock trunk.
+
+The placed design starts below the target: the synthesized netlist with
+scan flops has 17,871 um\ :sup:`2` of cells, 48.5% of the core after
+placement (run frozen-outline).
+In run full-flat the tree, its delay buffers and the hold repair added
+about 2,700 um\ :sup:`2`.
+
+Before the freeze the outline followed every synthesis at 54% of the
+synthesized area with scan flops.
+The planning estimate of 6,800 um\ :sup:`2` of cells gave a core of
+196.51 by 123.66 um, and the flat netlist a core of 267.62 by 167.40 um, on
+which the final database reached 59.8% (run full-flat).
 Synthesis is flat (``SYNTH_HIERARCHICAL = 0``), which lets ABC fold the
 inverters behind the flops' ``QN`` outputs into the logic across unit
 boundaries (see the run record Trial synthesis and weight-table depth).
-The RTL as it stands synthesizes flat to 17,871 um\ :sup:`2` of cells with
-scan flops, about 2.6 times the planning estimate, which gives a core of
-267.62 by 167.40 um and a band of 83.40 um (run full-flat).
 
 In the flat netlist only registers, clock gates and macros keep their
 unit's instance name (``u_l1f.``, ``u_inv_l23.`` and so on).
@@ -61,8 +73,6 @@ enable trees do not carry one unit's area into another's channel.
 Each unit's area goes to its channel; the level-1 forward and inverse units
 are split half and half between the edge channel and the channel beside
 their stores.
-The outline is recomputed from every synthesis until RTL freeze, when its
-figures are fixed in the flow's configuration.
 ``flow/outline.tcl`` prints the cell area, the core size, the band and each
 region's width and cell area.
 
@@ -457,7 +467,8 @@ a chain.
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` holds the placed database to this document:
+``scripts/check_floorplan.tcl`` holds a placed or routed database to this
+document:
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +476,9 @@ Checks
    * - check
      - rule
    * - utilization
-     - 54% within 2 points
+     - 54% within 2 points once routed, at most 56% before
+   * - outline
+     - core 281.178 by 176.58 um, die 285.498 by 180.90 um
    * - aspect
      - core width over height 1.6 within 0.05
    * - slvt

@@ -4,8 +4,9 @@ export PLATFORM = asap7
 
 EAW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export EAW_ROOT
-export EAW_LAYOUT ?= $(EAW_ROOT)/build/flow/plan/layout.tcl
--include $(EAW_ROOT)/build/flow/plan/outline.mk
+export EAW_PLAN ?= $(if $(WORK_HOME),$(WORK_HOME),$(EAW_ROOT)/build/flow)/plan
+export EAW_LAYOUT ?= $(EAW_PLAN)/layout.tcl
+-include $(EAW_PLAN)/outline.mk
 
 # run-time platform copy from scripts/setup_platform.sh
 export PLATFORM_DIR ?= $(EAW_ROOT)/build/platform/asap7
@@ -69,7 +70,10 @@ export PLACE_DENSITY = 0.55
 # diverged (GPL-0307) at the default step of 1.05.
 export MAX_PLACE_STEP_COEF = 1.02
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# In run full-flat the routability passes ran 6,744 iterations without
+# reaching their target and took half of placement's 51 minutes, and global
+# routing then had no overflow at 22.65% of the tracks.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(EAW_ROOT)/flow/fence_groups.tcl
 export PRE_RESIZE_TCL = $(EAW_ROOT)/flow/scan_stitch.tcl
 
@@ -79,6 +83,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # global route
+# Two thirds of the first detailed-routing pass's violations in run full-flat
+# were on M2, at 22.65% of the tracks in use overall, so global routing
+# leaves M2 and M3 more room for pin access.
+export FASTROUTE_TCL = $(EAW_ROOT)/flow/fastroute.tcl
 # See flow/post_grt.tcl for why the stock repair is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(EAW_ROOT)/flow/post_grt.tcl

@@ -14,9 +14,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [expr {double([[$db getTech] getDbUnitsPerMicron])}]
 
-# targets
-set utilization 0.54
-set aspect 1.6
+# grid and margins
 set margin 2.16
 set row 0.27
 set site 0.054
@@ -182,9 +180,11 @@ if {$fence_area == 0.0} {
 }
 
 # core outline
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / (2 * $row)) * 2 * $row}]
-set core_width [expr {ceil($core_area / $core_height / $site) * $site}]
+# The outline is fixed at RTL freeze. It gives 54% utilization at 1.59:1 to
+# the area of run full-flat's final database (20,490 um2 of cells, 6,320 um2
+# of macros), so placement starts lower and the tree and repair fill it.
+set core_width 281.178
+set core_height 176.58
 set band [expr {$core_height - 2 * $macro_height}]
 if {$band < $band_min} {
   error "outline: central band of $band um is below $band_min um"

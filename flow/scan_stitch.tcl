@@ -133,13 +133,28 @@ proc output_net {inst} {
   return $net
 }
 
+# Each scan port gets a buffer of its own beside its pin, as buffer_ports
+# gives the other ports, since the ports had no load when it ran.
+proc port_buffer {name index bterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer_$index]
+  set pin [lindex [$bterm getBPins] 0]
+  $buffer setLocation [expr {[[$block getCoreArea] xMin] + round(1.0 * $dbu)}] [[$pin getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set test_mode [port_net test_mode]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set index 0
 foreach entry [lsort -integer -index 0 $chains] {
   lassign $entry y domain chain
 
-  set previous [port_net scan_in\[$index\]]
+  set input_buffer [port_buffer scan_in $index [$block findBTerm scan_in\[$index\]]]
+  [$input_buffer findITerm A] connect [port_net scan_in\[$index\]]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$input_buffer findITerm Y] connect $previous
   foreach inst $chain {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
@@ -160,10 +175,14 @@ foreach entry [lsort -integer -index 0 $chains] {
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode
   [$gate findITerm Y] connect $out
-  $bterm connect $out
   set pin [lindex [$bterm getBPins] 0]
   $gate setLocation [expr {[[$block getCoreArea] xMin] + round(2.0 * $dbu)}] [[$pin getBBox] yMin]
   $gate setPlacementStatus PLACED
+  set output_buffer [port_buffer scan_out $index $bterm]
+  [$output_buffer findITerm A] connect $out
+  set port [odb::dbNet_create $block scan_out_port_$index]
+  [$output_buffer findITerm Y] connect $port
+  $bterm connect $port
 
   puts [format "scan: chain %2d %-8s %5d flops" $index $domain [llength $chain]]
   incr index

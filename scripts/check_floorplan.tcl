@@ -52,10 +52,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The outline is sized for 54% once the tree and repair buffers are in, so a
+# database without routing only has to stay below the upper bound.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {abs($utilization - 54.0) <= 2.0}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; 54 +- 2)" \
-    $utilization $cell_area $macro_area [expr {$core_width * $core_height}]]
+if {$routed} {
+  set ok [expr {abs($utilization - 54.0) <= 2.0}]
+  set bound "routed, 54 +- 2"
+} else {
+  set ok [expr {$utilization <= 56.0}]
+  set bound "not routed, at most 56"
+}
+result utilization $ok [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; %s)" \
+  $utilization $cell_area $macro_area [expr {$core_width * $core_height}] $bound]
+
+# outline fixed at RTL freeze
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+result outline [expr {abs($core_width - 281.178) < 0.001 && abs($core_height - 176.58) < 0.001 &&
+    abs($die_width - 285.498) < 0.001 && abs($die_height - 180.90) < 0.001}] \
+  [format "core %.3f x %.3f um, die %.3f x %.3f um (281.178 x 176.58, 285.498 x 180.90)" \
+    $core_width $core_height $die_width $die_height]
 
 # aspect ratio
 set aspect [expr {$core_width / $core_height}]
