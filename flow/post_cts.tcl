@@ -148,6 +148,13 @@ set ::clock_tree_built 1
 read_sdc $::env(EAW_SDC)
 estimate_parasitics -placement
 
+# hold cells
+# The platform bars every *xp* cell, the delay cells among them. With
+# BUFx2 alone the repair of run frozen-outline stopped at the buffer limit
+# (RSZ-0060) with -39 ps left at the fast corner; with HB1xp67 to HB4xp67
+# free it met a 10 ps margin with 4,224 buffers.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
