@@ -440,6 +440,13 @@ which share no path with the other domains.
 After the tree is built the SDC is read again, because the port budgets
 count from the mean clock arrival at the registers, and timing is then
 repaired at the slow and fast corners.
+Hold is repaired with the delay cells ``HB1xp67`` to ``HB4xp67``, which the
+platform bars with every other ``*xp*`` cell: with ``BUFx2`` alone the
+repair of run ``frozen-outline`` stopped at -58.2 ps on 2,051 fast-corner
+endpoints, and with the delay cells it left -34.1 ps on 99.
+Slew, setup and hold are repaired again at global route, on the routed
+estimate, which shows the long enable and test-enable nets of the clock
+gates that placement's estimate does not.
 
 Scan
 ----
@@ -449,7 +456,8 @@ Every flop without an asynchronous reset is replaced by its ``SDFH`` or
 The reset synchronizers keep their async-reset flops, which have no scan
 twin, and stay off the chains.
 
-The 16 chains are stitched after global placement.
+The 16 chains are stitched after global placement, and each scan port gets
+a buffer of its own beside its pin.
 Each chain stays in one clock domain, so no lockup latch is needed.
 Chains are shared out in proportion to each domain's flops by largest
 remainder, with at least one for every domain, and a chain that a small

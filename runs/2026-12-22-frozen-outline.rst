@@ -1,0 +1,179 @@
+Frozen outline and the flow's fixes for the first pass's misses
+================================================================
+
+Run ``frozen-outline``: the frozen RTL (commit ``838eab8``) through the
+flow of commits ``3c50710`` (outline, scan port buffers, placement) and
+``7918bad`` (hold cells, repair at global route), in its own work folder:
+``make place`` and ``make cts`` (8 threads), then ``do-5_1_grt`` (8
+threads) and ``do-5_2_route`` (13 threads) called on its databases.
+Timing below is from ``scripts/timing_report.tcl``, one corner a session,
+mode ``func``, placement parasitics, unless a line says otherwise.
+
+Each change answers a miss of run ``full-flat`` or of the whole sign-off run
+on it (record Whole sign-off run on the first full pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - change
+   * - utilization 59.8% on the final database
+     - the outline fixed at RTL freeze for 54% of that area (core 281.178 by
+       176.58 um)
+   * - 32 scan ports without a buffer
+     - ``flow/scan_stitch.tcl`` puts a ``BUFx2`` beside each scan port
+   * - shift hold from ``scan_in`` to the first flop of a chain (-85.3 ps)
+     - the flow times ``scan_in`` hold when ``scan_en`` is free
+   * - slew up to 0.66 ns on the clock gates' enable nets, seen only on
+       routed wires
+     - ``repair_design`` at global route, with its parasitics
+   * - hold into the macros (-87.0 ps at FF)
+     - macros clocked from their registers' gate nets (committed after run
+       ``full-flat``), hold repair again at global route
+   * - 45 GB and 61 minutes for the first pass of detailed routing, two
+       thirds of its violations on M2
+     - global-route adjustments of 0.5 on M2, 0.3 on M3 and 0.2 above (0.25
+       everywhere before)
+
+Placement
+---------
+
+Placement without the routability passes, which in run ``full-flat`` ran
+6,744 iterations and did not reach their target, took 27.7 minutes with
+synthesis, against 51 minutes for placement alone before.
+
+.. image:: img/frozen-outline-place.png
+
+*Placement density after detailed placement on the frozen outline.*
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run ``full-flat``
+     - this run
+   * - core
+     - 267.62 by 167.40 um
+     - 281.178 by 176.58 um
+   * - placed cells, utilization
+     - 122,063, 53.7%
+     - 122,049, 48.5%
+   * - slow WNS (ideal clocks)
+     - +16.7 ps
+     - +34.3 ps
+   * - fast hold before repair
+     - -16.9 ps (230 endpoints)
+     - -16.1 ps (227)
+
+The floorplan check passed, and the early sign-off run on this placement
+passed lock, placement, exceptions, constrained and sdc.
+On run ``full-flat``'s placed database the floorplan check fails the new
+outline item, and on its final database also the utilization (59.8%, routed,
+54 within 2).
+
+Clock tree and hold repair
+--------------------------
+
+The first tree of this run left the hold repair stuck:
+
+::
+
+   final |  0 | 13596 |  0 | +3.9% | -58.150 | -33549.379 | u_fwd_l23.u_vertical.ctrl[0][46]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 13596 hold buffers.
+
+After it the fast corner read -58.2 ps on 2,051 endpoints.
+The platform bars every ``*xp*`` cell, and with them the delay cells, so
+the repair had only ``BUFx2`` (about 10 ps each).
+A second repair on that database, once with ``BUFx2`` alone and once with
+``HB1xp67`` to ``HB4xp67`` free, decided it:
+
+::
+
+   BUFx2:  final | 0 | 7337 | 0 | +2.0% | -39.135 | -2036.908
+           [ERROR RSZ-0060] Max buffer count reached.
+   HB:     final | 0 | 4224 | 0 | +1.6% |  10.001 |     0.000
+
+``flow/post_cts.tcl`` and ``flow/post_grt.tcl`` now free the four delay
+cells before repair, and the tree was built again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first tree
+     - tree with the delay cells free
+   * - hold cells added
+     - 13,596 ``BUFx2``
+     - 11,746 (all ``HB4xp67``)
+   * - slow WNS, TNS
+     - +0.8 ps, 0
+     - -2.7 ps, -2.8 ps (2 endpoints)
+   * - fast hold
+     - -58.2 ps, 2,051 endpoints
+     - -34.1 ps, 99 endpoints
+   * - slow hold
+     - -50.3 ps, 292 endpoints
+     - +10.5 ps
+   * - step time
+     - 19.1 minutes
+     - 16.2 minutes
+
+Every macro is now clocked 19 to 56 ps before its launching registers
+(``cts:`` lines of the step's log, slow corner), where run ``full-flat``'s
+tree clocked ``u_l1d_ram0`` 88 ps after them; ``axil_clk`` is balanced with
+8 buffers to 438.9 ps against 441.2 ps for ``core_clk``.
+
+Global route
+------------
+
+The step took 36.2 minutes, 44 seconds of it routing and 18.4 minutes the
+repair in ``flow/post_grt.tcl``:
+
+::
+
+   [INFO RSZ-0034] Found 4 slew violations.
+   [INFO RSZ-0038] Inserted 9 buffers in 4 nets.
+   [INFO RSZ-0094] Found 86 endpoints with setup violations.
+   final |  1 |  15 | ... | 0.996 | ... | 0 |
+   [INFO RSZ-0046] Found 1159 endpoints with hold violations.
+   final |  0 | 1166 |  0 | +0.4% |  10.001 |   0.000
+   [INFO RSZ-0032] Inserted 1166 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resource
+     - demand
+     - usage
+   * - M2
+     - 737,809
+     - 312,165
+     - 42.31%
+   * - M3
+     - 1,441,409
+     - 455,662
+     - 31.61%
+   * - M4
+     - 1,214,353
+     - 309,238
+     - 25.47%
+   * - M5 to M7
+     - 3,222,290
+     - 265,718
+     - 8.2%
+   * - all
+     - 6,615,861
+     - 1,342,783
+     - 20.30%, no overflow
+
+.. image:: img/frozen-outline-rudy.png
+
+*Estimated congestion (RUDY) after global routing; the densest places are
+the macro pin edges and the pass-through fences.*
+
+The database holds 139,465 cells, 2.7% of them SLVT, and 20,507 um\ :sup:`2`
+of cells, which is 54.0% of the frozen core.
+Setup and hold are met in the flow's view with global-route parasitics,
+hold within its 10 ps margin at both corners.

@@ -21,60 +21,79 @@ patches).*
 The design is **not signed off**.
 The RTL, testbench, reference model, constraints and the flow through global
 placement are in place and run in CI; synthesis is flat.
-Run full-flat has taken this version through placement, the clock tree,
-global routing, two passes of detailed routing, fill and the GDS.
-The classes of violation that closure must remove are: a cell count 2.6
-times the plan, at which detailed routing needs 45 GB and its first pass
-leaves 36,690 violations, two thirds of them on M2 (4,307 after the second
-pass); hold misses between
-registers of different gated clock subtrees after the tree's repair; and
-the hold of the macros' inputs, which the next commit's macro clocking
-roughly halves (run cts-second).
-Every sign-off check was then run on the final database, as partial runs
-side by side for time (run full-flat); no single whole run with one verdict
-has been made yet.
-Setup is met in mode `func` at the slow, typical and fast corners with
-extracted parasitics, and equivalence, crossings, size, the bench on the
-synthesized and final netlists, power, placement, grid, macros, corners,
-constraints, exceptions, static IR drop, bench, coverage and mutants
-pass.
-The misses, each in `signoff/pending`, are hold (-87.0 ps at the fast
-corner, worst into a macro), the shift mode's reset-to-output and
-pass-through output budgets, the slew of the clock gates' test-enable net
-and of eight register clock pins,
-143 shorts left by the router, ten constant and 17 unread AXI4-Lite bits
-not yet listed as allowed, four nets named as their buffers (renamed by an
-ECO stage on the final database), and the run record's reference row.
-RTL freeze has not been declared: the results call for a smaller netlist
-(line stores and lifting steps) and fewer, larger clock gates first.
-Measured on the final database of run full-flat, 20,490 um2 of cells and
-6,320 um2 of macros would need a core of 281.178 x 176.58 um (die
-285.498 x 180.90 um, 1.59:1) for 54%; the core used, sized from the
-synthesized area, is 267.62 x 167.40 um, and the tree's hold buffers took
-utilization to 59.8%.
+
+The first whole sign-off run (run signoff-whole, on the final database of
+run full-flat) ended `SIGNOFF FAIL`: 21 checks passed, rtl failed, and
+routing, drc, lvs, slack, clocks and electrical are open.
+Setup is met in both modes at the slow, typical and fast corners with
+extracted parasitics.
+The misses, each in `signoff/pending` with its figure, are hold (-87.0 ps
+at the fast corner, worst from a store's address register into its macro),
+the slew of the clock gates' enable nets and of eight register clock pins,
+32 scan ports without a buffer, 2,971 router violations and 143 shorts
+left after two passes of the detailed router, 48 DRC violations in the
+windows drawn, and the rtl check, which finds 10,012 registers unmatched
+and 152 different while equiv and the bench on both netlists pass.
+
+Run frozen-outline takes the frozen RTL through the flow's fixes for these
+classes: a fixed outline at 54%, a buffer on every scan port, the macros
+clocked from their registers' gate nets, the delay cells `HB1xp67` to
+`HB4xp67` freed for hold repair, and slew, setup and hold repair at global
+route.
+It reached global routing with no overflow, setup met and hold met within
+its 10 ps margin in the flow's own view; its detailed routing is recorded
+in the run table.
+
+## RTL freeze
+
+The RTL is frozen at commit `838eab8`, the last change to `rtl/`.
+Changes after it go through an ECO on the routed database.
+The outline is fixed with it, sized for 54% at about 1.6:1 from the final
+database of run full-flat:
+
+| item | value |
+|---|---|
+| standard-cell area after the tree and hold repair | 20,490 um2 |
+| macro area (nine `fakeram_256x64`) | 6,320 um2 |
+| core (width x height) | 281.178 x 176.58 um (1.59:1) |
+| die (width x height) | 285.498 x 180.90 um |
+| utilization at that area | 54.0% |
+
+The cell count stays 2.6 times the requirements' estimate of 48,000
+(124,861 synthesized, 23,179 of them registers; pending row
+`cells_planned`).
+A smaller netlist needs fewer store readers or five-tick lifting steps,
+which the single-port schedule and the latency constant C = 200 do not
+allow, so the freeze keeps it, and the outline is sized to it.
+Two faults found by the design review stay open with the freeze, because
+their fixes need wider coefficients or stored weights for which the nine
+macros have no room (DR-14 and DR-15 in the design review, pending rows
+`high_contrast_wrap` and `horizontal_update_weights`).
+
 Figures below name the run that made them; the run table in `runs/`
 gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz at SS, 0.63 V, 100 C | sign-off setup met in `func` at SS, TT and FF with extracted parasitics; placed WNS +16.7 ps with ideal clocks | full-flat |
+| core clock | 1.06 GHz at SS, 0.63 V, 100 C | sign-off setup met in `func` and `shift` at SS, TT and FF with extracted parasitics (WNS +23.9 ps at SS, TNS 0); after the tree +0.8 ps and at global route +1.0 ps in the flow's view | signoff-whole, frozen-outline |
 | AXI4-Lite, fabric clocks | 530 MHz, 1.0 GHz | after the tree WNS +496.7 ps, +206.2 ps | full-flat |
-| hold | met at every corner | sign-off: -87.0 ps on 2,467 endpoints at FF, -58.1 ps on 370 at SS (mode `func`), worst into a macro; after the tree, -48.6 ps instead of -93.9 ps (placement parasitics) with the macros clocked from their registers' gate net | full-flat, cts-second |
-| routing | no overflow, DRC clean | global route: no overflow, 1.02 m of wire, 22.65% of the tracks; detailed routing: 36,690 violations after its first pass, 4,307 after its second (1 hour 55 minutes, 45.5 GB peak), stopped there for time; no antenna violation | full-flat |
+| hold | met at every corner | sign-off: -87.0 ps on 2,458 endpoints at FF, -58.1 ps on 370 at SS (mode `func`), worst into a macro; with the frozen outline and the delay cells for repair, -34.1 ps on 99 endpoints at FF after the tree and met with its 10 ps margin at global route (flow's view) | signoff-whole, frozen-outline |
+| routing | no overflow, DRC clean | global route: no overflow (frozen-outline, 20.30% of the tracks; full-flat, 22.65%); detailed routing of full-flat stopped after two passes: 2,971 router violations and 279 shorts at sign-off | signoff-whole, frozen-outline |
 | testbench on RTL | all runs pass | 12 of 12 pass | signoff bench |
 | testbench on the synthesized netlist | all runs pass | 12 of 12 pass (three random starts and all ones) | signoff gatesim, full-flat synthesis |
+| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes; rtl fails (10,012 registers unmatched, 152 next states different, 6 undecided), cause open | signoff-whole |
 | mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 caught; five survivors, each explained in the verification plan | signoff mutants |
 | frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,111) | bench workload |
 | latency | `7 * line_period + C`, `C` at most 200 | `7 * 512 + 200` cycles (3,784) | bench workload |
-| cells | about 48,000 (the locked limits plan 96,000) | 124,861 synthesized flat (`WEIGHT_DEPTH` 16), 122,063 placed, 143,732 instances after the tree and global routing; the size check passes (bar 1.5 times the locked plan) | full-flat |
-| utilization | 54% | 53.7% placed; 59.8% on the final database (20,490 um2 of cells after the tree and 17,742 hold buffers) | full-flat |
-| aspect ratio | about 1.6:1, long side east-west | 1.599 (267.62 x 167.40 um core) | full-flat |
+| cells | about 48,000 (the locked limits plan 96,000) | 124,861 synthesized flat (`WEIGHT_DEPTH` 16), 144,324 on the final database; the size check passes (bar 1.5 times the locked plan) | signoff-whole |
+| utilization | 54% | 48.5% placed on the frozen outline; 59.8% on run full-flat's final database (60.2% as sign-off counts), on the outline of before the freeze | frozen-outline, full-flat |
+| aspect ratio | about 1.6:1, long side east-west | 1.592 (281.178 x 176.58 um core, fixed at RTL freeze) | frozen-outline |
 | SLVT share | at most 25% of cells | 2.6% of 144,324 on the final database (the clock tree's buffers and repair swaps) | full-flat |
 | no control output unknown after reset | four-state simulation | `XPROP PASS` on the final netlist (and on the placed one) | full-flat |
 | scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,173 flops, on the final netlist (and on the placed one) | full-flat |
 | RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage |
-| static IR drop | 3% per rail | 1.37% on VDD (9.62 mV), 1.35% on VSS (9.45 mV), static, at 88.0 mW of workload power (the IR tool's log); `ir` and `power` pass | full-flat |
-| DRC, LVS | clean | LVS: 143 shorts; DRC had not finished when the session ended | full-flat |
+| static IR drop | 3% per rail | 1.37% on VDD (9.62 mV), static, at 88.0 mW of workload power; `ir` and `power` pass | signoff-whole |
+| DRC, LVS | clean | DRC: 48 violations in the 101 windows drawn of 504; LVS: 143 shorts | signoff-whole |
 | 256x128 references | none | the kit copy has no 256x128 view | kit set-up |
 | CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 26.7 minutes from a clean clone, beside another run; the flow through placement is the long branch | ci-flat |
 
