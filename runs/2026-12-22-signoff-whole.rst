@@ -147,11 +147,17 @@ store's readers.
 Against that, equiv proves the final netlist equal to the synthesized one,
 and gatesim passes all twelve bench runs on both netlists from three random
 starts and from all ones.
-The unmatched outputs include read-data bits that synthesis turned into
-constants or merged (bits 20 to 31 read 0 except the ``ID`` bits), which
-suggests that the register correspondence, not the function, is what
-fails; this was not shown, and the cause is open (pending row
-``eaw:rtl``).
+A script over the final netlist and ``points.txt`` (not committed) found
+9,834 of the 10,012 unmatched registers in the final netlist under the
+RTL's name; 9,448 of them are behind a clock gate, but so are 11,427 of the
+registers that matched.
+Among the 178 that synthesis removed are registers that a parameter makes
+constant, such as the weight store's ``from1_q``, which is 0 with one macro
+and steers its readers' ``word_q``.
+The unmatched outputs are likewise read-data bits that synthesis turned
+into constants or merged (bits 20 to 31 read 0 except the ``ID`` bits).
+This points at the register correspondence rather than the function, but
+it was not shown, and the cause is open (pending row ``eaw:rtl``).
 The check's own guidance is that proofs match more easily when flops keep
 their names through synthesis, which has not been tried.
 
