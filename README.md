@@ -95,7 +95,7 @@ gives each run's commit.
 | static IR drop | 3% per rail | 1.37% on VDD (9.62 mV), static, at 88.0 mW of workload power; `ir` and `power` pass | signoff-whole |
 | DRC, LVS | clean | DRC: 48 violations in the 101 windows drawn of 504; LVS: 143 shorts | signoff-whole |
 | 256x128 references | none | the kit copy has no 256x128 view | kit set-up |
-| CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 26.7 minutes from a clean clone, beside another run; the flow through placement is the long branch | ci-flat |
+| CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 22.2 minutes from a clean clone, beside another run's synthesis and placement; the flow through placement is the long branch (22.1 of the 22.2 minutes) | ci-frozen |
 
 Open items are listed with their figures in `signoff/pending`.
 
