@@ -156,10 +156,48 @@ constant, such as the weight store's ``from1_q``, which is 0 with one macro
 and steers its readers' ``word_q``.
 The unmatched outputs are likewise read-data bits that synthesis turned
 into constants or merged (bits 20 to 31 read 0 except the ``ID`` bits).
-This points at the register correspondence rather than the function, but
-it was not shown, and the cause is open (pending row ``eaw:rtl``).
+This points at the register correspondence rather than the function.
+
+A probe after the run (``signoff run --only rtl`` with a configuration
+kept under ``build/``, not committed, that names the synthesized database
+of run frozen-outline's repeat, ``1_synth.odb``, as the final netlist; 2
+threads, 124 minutes) fails the same way before any layout step:
+
+::
+
+   FAIL  rtl          3 of 6 items passed, 7422 s
+     fail outputs: 12 of 358 outputs differ from the RTL: s_axil_wready,
+       s_axil_rdata[20], s_axil_rdata[21], s_axil_rdata[22], ...
+     fail registers: 10101 of 21659 registers' next states differ from the RTL
+     fail macros: 12 of 675 macro inputs differ from the RTL
+     note: 2090 registers of the RTL have no partner
+     note: 818 registers of the final netlist have no partner
+
+So the miss lies between the RTL and synthesis, and scan, the tree and the
+repairs add nothing to it.
+Its ``points.txt`` lists 9,963 registers unmatched, 138 different and 6
+undecided.
+A script over it and the synthesized netlist (not committed) sorts the
+2,090 RTL registers without a partner:
+
+* 1,385 have flops of the same name in the netlist under other indices.
+  Synthesis turned unpacked arrays into a memory and widened it to one
+  word, so that the register file's ``thr_q[7][6]`` is the netlist's
+  ``thr_q[0][118]`` (``thr_q`` 128, ``gain_q`` 80, the inverse datapaths'
+  ``u_odd_data`` stages 128), and it dropped bits that it found constant.
+* 705 have no flop of that name: the forward weight units'
+  ``active_table`` (384), which synthesis merged with the equal tables of
+  the inverse datapaths, registers that a parameter makes constant (the
+  weight store's ``from1_q``, 18) and widths' and heights' constant bits.
+
+The 818 netlist registers without a partner have names that synthesis
+generated.
 The check's own guidance is that proofs match more easily when flops keep
-their names through synthesis, which has not been tried.
+their names through synthesis; that has not been tried, since it changes
+the synthesized netlist that the frozen outline and the routed databases
+come from.
+The cause is thus found in part, and the item stays open (pending row
+``eaw:rtl``).
 
 What this run did not cover
 ---------------------------

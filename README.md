@@ -33,7 +33,9 @@ the slew of the clock gates' enable nets and of eight register clock pins,
 32 scan ports without a buffer, 2,971 router violations and 143 shorts
 left after two passes of the detailed router, 48 DRC violations in the
 windows drawn, and the rtl check, which finds 10,012 registers unmatched
-and 152 different while equiv and the bench on both netlists pass.
+and 152 different while equiv and the bench on both netlists pass; it
+fails the same way on the synthesized netlist, where synthesis changed
+the names of 2,090 RTL registers.
 
 Run frozen-outline takes the frozen RTL through the flow's fixes for these
 classes: a fixed outline at 54%, a buffer on every scan port, the macros
@@ -81,7 +83,7 @@ gives each run's commit.
 | routing | no overflow, DRC clean | global route: no overflow (frozen-outline, 20.30% of the tracks; full-flat, 22.65%); detailed routing of full-flat stopped after two passes: 2,971 router violations and 279 shorts at sign-off | signoff-whole, frozen-outline |
 | testbench on RTL | all runs pass | 12 of 12 pass | signoff bench |
 | testbench on the synthesized netlist | all runs pass | 12 of 12 pass (three random starts and all ones) | signoff gatesim, full-flat synthesis |
-| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes; rtl fails (10,012 registers unmatched, 152 next states different, 6 undecided), cause open | signoff-whole |
+| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes; rtl fails (10,012 registers unmatched, 152 next states different, 6 undecided), and fails the same way on the synthesized netlist alone: register names that synthesis changed (arrays widened into one memory word, merged and constant registers); open | signoff-whole, rtl probe in its record |
 | mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 caught; five survivors, each explained in the verification plan | signoff mutants |
 | frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,111) | bench workload |
 | latency | `7 * line_period + C`, `C` at most 200 | `7 * 512 + 200` cycles (3,784) | bench workload |
