@@ -177,3 +177,93 @@ The database holds 139,465 cells, 2.7% of them SLVT, and 20,507 um\ :sup:`2`
 of cells, which is 54.0% of the frozen core.
 Setup and hold are met in the flow's view with global-route parasitics,
 hold within its 10 ps margin at both corners.
+
+Repeat on a new machine
+-----------------------
+
+The machine that held the run's databases was replaced while its detailed
+routing ran its second pass, and the databases were lost with it.
+The run was made again from a clean work folder on the same commits and
+thread counts (``make cts``, 8 threads, beside a CI run from a clean clone;
+``do-5_1_grt``, 8 threads).
+It repeated the first try exactly where the two can be compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first try
+     - repeat
+   * - hold cells after the tree, worst hold left
+     - 11,746, -34.123 ps
+     - 11,746, -34.123 ps
+   * - hold cells at global route
+     - 1,166
+     - 1,166
+   * - global routing: tracks used, wire length
+     - 20.30%, 997,769 um
+     - 20.30%, 997,769 um, no overflow
+   * - detailed routing, first pass
+     - 33,610 violations
+     - 33,610 violations
+   * - time: synthesis to tree; global route
+     - 27.7 min to placement, 16.2 min tree; 36.2 min
+     - 34.3 min; 33.7 min (peak 3.8 GB)
+
+Detailed routing
+----------------
+
+``do-5_2_route`` (13 threads) with ``DETAILED_ROUTE_END_ITERATION=2``, so
+that the router stops after its passes 0, 1 and 2 and writes its database;
+the run of the whole set of passes did not fit the time left.
+Pin access took about 10 minutes.
+The first pass took 60.7 minutes at a peak of 44.9 GB (42 minutes in the
+first try, beside less work) and left 33,610 violations, 62% of them on
+M2:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 33610.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   1211      0    233      0    162      0     15
+   Metal Spacing      128      0    714      0   1952      0    723      0    190
+   Recheck             60      0   7288      0   4406      0    891      0    116
+   Short                0      1   2179     77    633     29    476     26    165
+   eolKeepOut           0      0   9525      0    855      0    794      0     75
+
+Run ``full-flat``, with 0.25 on every layer in global routing and the
+outline of before the freeze, had 36,690 after its first pass.
+The second pass took 72.1 minutes at a peak of 47.7 GB (2 GB of it in
+swap) and left 3,981 (4,307 in run ``full-flat``):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 3981.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   CutSpcTbl            0      0      0      0    110      0     44      0      3
+   EOL                  0    189      0     47      0     26      0      0      0
+   Metal Spacing       20     62      0    615      0    106      0     18      0
+   Recheck             25    666      0    455      0     51      0      0      0
+   Short                0     83      3    107      0     41      0      4      0
+   eolKeepOut           0    996      0    175      0    131      0      3      0
+
+The third pass took 53.2 minutes and left 2,298, which the router wrote to
+``5_2_route.odb`` as it was told to stop there (the step took 199.7
+minutes in all, peak 47.7 GB):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 2298.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     60      0     23      0
+   EOL                  0    102      0     23      0     20      0      0
+   Metal Spacing       18     61      0    373      0     69      0      9
+   Recheck             17    365      0    234      0     18      0      0
+   Short                0     72      3     81      1     20      0      0
+   eolKeepOut           0    552      0     82      0     88      0      0
+
+Diagnosis: the count falls by about half a pass from the second pass on
+(3,981, then 2,298), and M2 end-of-line keep-out at the cells' pins and M3
+spacing remain the largest classes, as in run ``full-flat``.
+The router's later passes, which the flow runs by default up to 64, were
+not run, nor were fill, the GDS and a sign-off run on this database.

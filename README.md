@@ -43,8 +43,10 @@ clocked from their registers' gate nets, the delay cells `HB1xp67` to
 `HB4xp67` freed for hold repair, and slew, setup and hold repair at global
 route.
 It reached global routing with no overflow, setup met and hold met within
-its 10 ps margin in the flow's own view; its detailed routing is recorded
-in the run table.
+its 10 ps margin in the flow's own view.
+Its detailed routing, stopped by setting after three passes, left 2,298
+router violations (3,981 after two passes, where run full-flat had 4,307);
+fill, the GDS and a sign-off run on it have not been run.
 
 ## RTL freeze
 
