@@ -267,3 +267,25 @@ Diagnosis: the count falls by about half a pass from the second pass on
 spacing remain the largest classes, as in run ``full-flat``.
 The router's later passes, which the flow runs by default up to 64, were
 not run, nor were fill, the GDS and a sign-off run on this database.
+
+Timing on the routed database (``scripts/timing_report.tcl`` with
+``EXTRACT=1``: wires extracted by OpenRCX, mode ``func``, one corner a
+session; the flow's slow and fast corners, not sign-off's):
+
+::
+
+   timing: func slow core_clk max worst 116.8 ps total 0.0 ps failing 0
+   timing: func slow core_clk min worst -59.3 ps total -14520.1 ps failing 696
+   timing: func fast core_clk max worst 339.4 ps total 0.0 ps failing 0
+   timing: func fast core_clk min worst -54.9 ps total -26798.4 ps failing 1521
+   timing: func fast fab_clk min worst -12.1 ps total -72.2 ps failing 6
+
+Setup is met on every clock at both corners; ``axil_clk`` hold misses by
+0.1 ps on one endpoint at the fast corner.
+Hold, met with a 10 ps margin at global route, misses on extracted wires:
+the worst ``core_clk`` path at the slow corner ends on
+``u_inv_l23.u_datapath.u_weight.active_table[87]`` from
+``u_fwd_l23.u_vertical.u_update.y[13]``, and the worst ``fab_clk`` paths
+run from the ``pt_s_data`` inputs into the pass-through's first stage.
+The hold repair for these belongs to an ECO on the routed database, which
+was not run.

@@ -1,5 +1,6 @@
 # Worst setup and hold slack and total negative slack of each clock on a
-# placed or routed database, with placement parasitics, one corner at a time.
+# placed or routed database, one corner at a time, with placement parasitics
+# or, with EXTRACT=1 on a routed database, wires extracted by OpenRCX.
 # Run through the flow's environment with ODB, MODE and CORNER set:
 #   make -C $FLOW_HOME ... run RUN_SCRIPT=scripts/timing_report.tcl ODB=... MODE=func CORNER=slow
 
@@ -20,7 +21,13 @@ if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(EAW_ROOT)/constraints/eaw_$::env(MODE).sdc
-estimate_parasitics -placement
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+  # the kit has one extraction model, so every corner reads the same wires
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 foreach clock {core_clk axil_clk fab_clk} {
   foreach kind {max min} {
