@@ -45,8 +45,11 @@ route.
 It reached global routing with no overflow, setup met and hold met within
 its 10 ps margin in the flow's own view.
 Its detailed routing, stopped by setting after three passes, left 2,298
-router violations (3,981 after two passes, where run full-flat had 4,307);
-fill, the GDS and a sign-off run on it have not been run.
+router violations (3,981 after two passes, where run full-flat had 4,307).
+On its wires as OpenRCX extracts them, setup is met (+116.8 ps at the slow
+corner) and hold misses by 59.3 ps at the slow corner and 54.9 ps at the
+fast one; the hold ECO, fill, the GDS and a sign-off run on it have not
+been run.
 
 ## RTL freeze
 
