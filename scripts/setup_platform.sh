@@ -9,6 +9,9 @@ root=$(dirname "$(dirname "$self")")
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7
 target=${1:-$root/build/platform/asap7}
 
+# stale references to the withdrawn macro
+"$root/scripts/check_withdrawn.sh" "$root"
+
 # rebuild only when the kit or this script changed
 digest=$( (cd "$kit" && find . -type f -print0 | sort -z | xargs -0 sha1sum; sha1sum <"$self") | sha1sum | cut -d' ' -f1)
 if [[ -f $target/.digest && $(cat "$target/.digest") == "$digest" ]]; then
