@@ -1,9 +1,11 @@
 Cusk-EAW verification
 =====================
 
-The top-level testbench ``eaw_tb`` exercises ``eaw`` through its ports
-alone, and every rule it checks comes from the specification and the
-interface specification.
+The top-level testbench ``eaw_tb`` exercises ``eaw`` through its ports,
+and every rule it checks comes from the specification and the interface
+specification.
+The project's model of the store macro adds a check of every store access
+against the channel rules of the microarchitecture.
 Expected pixel data comes from the reference model through the case files
 described in the test cases document.
 The same testbench runs on the RTL and, at sign-off, on the synthesized and
@@ -51,6 +53,9 @@ AXI4-Lite signals change only on the falling edge before a rising edge of
        in every cycle of a reset
    * - watchdog
      - ends a run that exceeds its cycle budget with ``BENCH FAIL``
+   * - store access check
+     - in the macro model ``fakeram_256x64``, judges every access of each
+       of the nine macros against its store's channels
 
 A case is loaded from ``tests/cases/NAME`` (``+cases=DIR`` moves the root).
 ``config.hex`` is written before the first stripe and ``APPLY`` is set by the
@@ -102,6 +107,26 @@ Checks in every run
    * - ``STRIPE_DONE`` set and no framing error bit after a correct stream,
        ``STATUS.BUSY`` cleared once the last stripe has left
      - interface specification, Register map
+   * - every access of a store macro falls in a channel's region, a write
+       goes to the word after the channel's previous write or to the
+       region's base (a stripe start), and a word is read only after a
+       write and at most once for each reader of its channel before the
+       next write
+     - microarchitecture, Store channels, Regions, and Writers and readers
+
+The store access check takes each store's regions and the readers of each
+channel from the microarchitecture.
+It is a part of the macro model because the model is the only part of the
+testbench inside ``dut`` that the mutation check keeps (see Mutants).
+The model takes its store from its instance name (``u_l1f_ram0`` and so
+on), and judges only under ``eaw_tb``, so the unit, scan and four-state
+benches, which drive the macro in other ways, are not judged.
+Under ``eaw_tb`` a macro that belongs to no store is an error.
+Judging starts after eight cycles without an access, which the reset
+gives, because a gate-level run starts from random flops and may access a
+macro before its reset has acted.
+The first error of a run is reported as ``store NAME:`` with the rule
+broken, and fails the run.
 
 In runs without stalls each stripe must take its ``H * W`` samples in
 ``H * W`` consecutive cycles, and every line must leave ``7 * W + C`` cycles
@@ -339,27 +364,48 @@ The following rules are not checked by any run:
 - the store's slot, overrun, underflow and 13-tick assertions, which are the
   RTL's own; they are active in every run, and a run that trips one fails.
 
+
 Mutants
 -------
 
 ``signoff run --only mutants`` draws its mutants from the RTL as Yosys reads
-it, without assertions, and runs the twelve runs on each, so a mutant is
-caught only at the ports.
-On commit ``a2561b7`` (the registered clear level of the stores) it passed
-with five survivors, the same in two runs, listed here with what was
-concluded about each.
-With the stripes 96, 160 and 448 wide in ``narrow`` and ``overlap`` it
-passed again with the same five (27 of 30 mutants caught, 18 of 20 in
-control logic).
+it, without assertions, and runs the twelve runs on each.
+The mutated design is flattened into one module in which only the macros
+(with the project's macro model) and the clock-gate cells remain instances,
+and every run starts with all flops at 1.
+A mutant is therefore caught only at the ports or by the store access
+check.
+The RTL's own assertions are not there, and a hierarchical name from the
+testbench into ``dut`` would not survive the flattening.
+
+On the version that added the store access check, the mutation check
+caught 29 of the 30 mutants of the whole draw and 18 of the 20 in control
+logic, against bars of 26 and 14.
+Before it, the same draw left five survivors (27 of 30 and 18 of 20).
 An earlier survivor, the write ready of the register file inverted, was
 answered by writes whose data channel leads or trails the address channel
 and whose data changes after its handshake.
 
-Survivors 2, 28 and 90 were applied by hand to a copy of the RTL and run
-in the twelve runs, and in ``narrow`` and ``backpressure`` with eleven extra
-stripes from 96 to 512 wide and 24 to 72 high, written from the model
-outside the bench.
-No output sample differed.
+Two of the five changed no port but broke the channel rules of their store,
+and the store access check catches both.
+Mutant 2 (in ``u_l23``, a read of reader 7, ``P3``, on macro 1 also enables
+macro 0 with its address) reads the even word before it a second time.
+Mutant 22 (the write enable of ``u_l1f_ram0`` stuck at 1) turns every read
+of that macro into a write of stale data, out of the channel's address
+order.
+Applied by hand to a copy of the RTL, mutant 2 failed six of the twelve
+runs with ``store l23: read 2 of word 176 since its write, for 1 readers``,
+and mutant 22 failed ten with ``store l1f: write to word 1 after word 1``.
+The runs that pass have no stripe or, for mutant 2, only stripes of 16
+rows or fewer.
+In the mutation check ``axil_reset`` caught mutant 2 and ``framing``
+caught mutant 22.
+
+The three survivors change neither a port nor a macro pin, from any state
+that the reset leaves, so no test at the ports or at the macros can catch
+them.
+Each was applied by hand to a copy of the RTL beside an unmutated copy of
+the same logic and run in the twelve runs, which all passed.
 
 .. list-table::
    :header-rows: 1
@@ -367,50 +413,44 @@ No output sample differed.
    * - survivor
      - change
      - conclusion
-   * - 2
-     - in ``u_l23``, a read of reader 7 (``P3``) on macro 1 also enables
-       macro 0 with its address and reloads the reader's buffer from it
-     - Only the ``Z3`` writer shares that tick, on macro 0, and ``Z3`` is
-       written with level-3 row 0 alone, which ends about ``W + 123``
-       ticks into a stripe.
-       The first ``P3`` read comes with the level-3 pair 1, about
-       ``8 * W + 155`` ticks in.
-       The extra read returns the even word fetched one slot before into the
-       same buffer, and the ``P3`` writer replaces that word only after it
-       has been popped, because the previous-detail channel is read and
-       written in one tick, one row apart.
-       A monitor in the copy counted up to 134 such reloads in a run, all
-       of live buffers and none with other data.
-       Equivalent under the fixed schedule, for any image, size or stall.
-       Not proved.
-   * - 22
-     - write enable of ``u_l1f_ram0`` stuck at 1
-     - A read then also writes stale data into the word it reads.
-       Every channel of that store has one reader, whose read is the last use
-       of the word before the writer replaces it, so no output changes.
-       No test can reach it; not proved.
    * - 28
      - in ``u_l23``, bit 5 of the next fetch pointer of reader 2 (``LH2``
        forward) inverted
      - The pointer and the slot counter share the tick clock and the clear
        level, so the pointer is 32 words off exactly when the slot counter
        is odd.
-       The reader's slots (period 16) fall only where the counter is even,
-       and the address, macro, buffer target and written test are used only
-       in a slot.
-       No stimulus can reach it.
+       In such a tick the reader has no slot and its pointer holds, so the
+       next inversion restores it.
+       The reader's slots (phase 21, period 16) fall where the counter is
+       even, and the pointer is used only in a slot (address, macro and the
+       written test).
+       Beside an unmutated pointer, the two differed in up to 18,275 ticks
+       of a run, each with an odd counter, and none of the up to 451
+       fetches of a run used a wrong value.
        In RTL simulation the store's overwrite assertion, which reads the
-       pointer in the writer's odd slot, fires for some widths (448 among
-       them), but the mutation check runs without assertions.
-       Not proved.
+       pointer in the writer's slot at an odd count, fires in ``overlap``,
+       but the mutation check runs without assertions.
+       Equivalent, but not proved.
    * - 90
      - in ``u_l23``, bit 0 of the next buffer tail of reader 0 (``HL2``)
        inverted
-     - As for 28, the tail is wrong only when the slot counter is odd, the
-       reader's slots fall where it is even, and the tail is used only in a
-       slot (buffer state and capture target).
-       No stimulus can reach it; not proved.
+     - As for 28, the tail is wrong exactly when the slot counter is odd,
+       the reader's slots (phase 19, period 16) fall where it is even, and
+       the tail is used only in a slot (buffer state and capture target).
+       Beside an unmutated tail, none of the up to 512 fetches of a run
+       used a wrong value.
+       Equivalent, but not proved.
    * - 104
-     - activity term of the level-1 vertical step's clock gate stuck at 1
-     - The gate then runs in idle lines too, which saves no power but
-       changes no output. Not proved.
+     - ``live[k]`` stuck at 1 in ``busy``, the activity term of the
+       level-1 vertical step's clock gate
+     - The gate then opens in every tick rather than only while a column
+       enters or a sample is in the pipeline.
+       In the added ticks every valid bit is 0 and stays 0, and every data
+       and control register that moves is loaded again in the tick in which
+       the next sample reaches it, before that sample uses it.
+       Beside an unmutated step with its own weight lookups, every valid,
+       pop and write enable leaving the step matched in every cycle, and
+       every value under a valid matched (17,082 valid cycles of 37,326 in
+       ``workload``).
+       The added ticks cost power alone, which no check measures.
+       Equivalent, but not proved.
