@@ -49,6 +49,10 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Unpacked arrays stay registers under their own names: with memory
+# inference, synthesis widened them into one memory word and renamed every
+# bit (thr_q[7][6] became thr_q[0][118]), which the rtl check could not match.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export ABC_AREA = 1
 
 # floorplan
@@ -76,6 +80,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(EAW_ROOT)/flow/fence_groups.tcl
 export PRE_RESIZE_TCL = $(EAW_ROOT)/flow/scan_stitch.tcl
+# A free site on each side of every cell in detailed placement, because two
+# thirds of the first router pass's violations were end-of-line keep-out and
+# spacing on M2 at abutting cells' pins (run frozen-outline).
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
+export PRE_DETAIL_PLACE_TCL = $(EAW_ROOT)/flow/padding.tcl
 
 # signal layers
 export MIN_ROUTING_LAYER = M2

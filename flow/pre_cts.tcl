@@ -1,3 +1,5 @@
+source $::env(EAW_ROOT)/flow/padding.tcl
+
 # clock wires on M5
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M4 and up where M5 has 19, so the tree is built against M5.
@@ -16,3 +18,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend ::eaw_macro_clocks $pin [$pin getNet]
   $pin disconnect
 }
+
+# clock pin slew
+# Sign-off holds register clock pins to 60 ps at the typical corner, and
+# run full-flat had eight leaves at 74.9 ps. The flow's limit is set at its
+# slow corner, where slews run about a third above typical.
+set_max_transition 70 -clock_path [all_clocks]

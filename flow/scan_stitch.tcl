@@ -89,11 +89,57 @@ dict for {name flops} $domain_flops {
   }
 }
 
-# order by location
+# order by location and clock gate
 # Each chain takes a horizontal band of its domain's flops, runs east along
 # the lower half of the band and back west along the upper half, so it
-# starts and ends near the west edge where its ports are.
+# starts and ends near the west edge where its ports are. Each half is cut
+# into tiles, and inside a tile the flops of one clock gate follow each
+# other. A hop between two gates' subtrees shares only the clock root, so
+# the derates on the rest of both trees cost it about 40 ps of hold, and
+# hops ordered by location alone needed most of the hold cells after the tree.
+set tile_width [expr {round(30.0 * $dbu)}]
+
+proc gate_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [$net getName]
+}
+
+proc tiled_order {flops tile_width direction} {
+  set tiles [dict create]
+  foreach inst $flops {
+    dict lappend tiles [expr {[center $inst] / $tile_width}] $inst
+  }
+  set keys [lsort -integer [dict keys $tiles]]
+  if {$direction < 0} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set last_gate ""
+  foreach key $keys {
+    set groups [dict create]
+    foreach inst [dict get $tiles $key] {
+      dict lappend groups [gate_net $inst] $inst
+    }
+    set names [lsort [dict keys $groups]]
+    set index [lsearch -exact $names $last_gate]
+    if {$index > 0} {
+      set names [linsert [lreplace $names $index $index] 0 $last_gate]
+    }
+    foreach name $names {
+      set members [lsort -integer -command [list apply {{sign a b} {expr {$sign * ([center $a] - [center $b])}}} $direction] \
+        [dict get $groups $name]]
+      lappend order {*}$members
+      set last_gate $name
+    }
+  }
+  return $order
+}
+
 set chains {}
+set gate_hops 0
 dict for {name flops} $domain_flops {
   set count [dict get $chains_of $name]
   set sorted [lsort -integer -command {apply {{a b} {expr {[middle $a] - [middle $b]}}}} $flops]
@@ -101,15 +147,21 @@ dict for {name flops} $domain_flops {
   for {set index 0} {$index < $count} {incr index} {
     set band [lrange $sorted [expr {round($index * $length)}] [expr {round(($index + 1) * $length) - 1}]]
     set half [expr {[llength $band] / 2}]
-    set lower [lsort -integer -command {apply {{a b} {expr {[center $a] - [center $b]}}}} [lrange $band 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -command {apply {{a b} {expr {[center $b] - [center $a]}}}} [lrange $band $half end]]
+    set lower [tiled_order [lrange $band 0 [expr {$half - 1}]] $tile_width 1]
+    set upper [tiled_order [lrange $band $half end] $tile_width -1]
     set chain [concat $lower $upper]
     if {[synchronizer_stage [lindex $chain end] $name]} {
       set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
     }
+    for {set hop 1} {$hop < [llength $chain]} {incr hop} {
+      if {[gate_net [lindex $chain $hop]] ne [gate_net [lindex $chain $hop-1]]} {
+        incr gate_hops
+      }
+    }
     lappend chains [list [middle [lindex $chain 0]] $name $chain]
   }
 }
+puts "scan: $gate_hops hops between clock gates"
 
 # ports and gates
 proc port_net {name} {
