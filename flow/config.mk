@@ -96,6 +96,7 @@ export MAX_ROUTING_LAYER = M7
 # were on M2, at 22.65% of the tracks in use overall, so global routing
 # leaves M2 and M3 more room for pin access.
 export FASTROUTE_TCL = $(EAW_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(EAW_ROOT)/flow/padding.tcl
 # See flow/post_grt.tcl for why the stock repair is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(EAW_ROOT)/flow/post_grt.tcl

@@ -4,7 +4,6 @@
 # inputs moved with the wires, so design, setup and hold are repaired here.
 # The stock repair is skipped because it ran hold at about 4 seconds an
 # iteration with no cap.
-source $::env(EAW_ROOT)/flow/padding.tcl
 estimate_parasitics -global_routing
 # delay cells for hold, as after the tree (flow/post_cts.tcl)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
