@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES ?= 8
 
 WORK := $(CURDIR)/build/flow
@@ -16,53 +17,89 @@ RTL_FILES := $(if $(RTL),$(RTL),$(wildcard rtl/*.sv))
 platform:
 	scripts/setup_platform.sh
 
+# Every stage's output depends on a stamp under the work folder that holds
+# the digests of the stage's inputs and is rewritten only when they change,
+# so a new checkout of the same content reruns nothing and a run cut short
+# restarts at the first stage it did not finish. The recipes call the flow's
+# do- targets, which run a stage without the flow's own date checks.
+# Settings given on the make command line are not in the stamps: remove a
+# stage's stamp to redo that stage and the ones after it.
+STAMPS := $(WORK)/stamps
+
+# stamp of a stage: its input files, the previous stage's stamp, its output
+# The recipes carry +, so make -n writes the stamps and lists the stages that
+# a real run would redo. A change undone before its stage ran again gets the
+# old stamp back with its date, so a dry run on an edit leaves no rerun.
+define stamp
++@mkdir -p $(@D)
++@{ sha1sum $(1) flow/config.mk && sed 's/$$/  platform/' $(PLATFORM_COPY)/.digest \
+	$(if $(2),&& (cd $(@D) && sha1sum $(2))); } >$@.new
++@if cmp -s $@.new $@; then rm $@.new; \
+	elif cmp -s $@.new $@.old && [ $(3) -ot $@ ]; then mv $@.new $@; touch -r $@.old $@; echo "stamp: $(@F) restored"; \
+	else if [ -e $@ ]; then mv $@ $@.old; fi; mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # synthesis
 synth: $(RESULTS)/1_synth.odb
-$(RESULTS)/1_synth.odb: $(RTL_FILES) constraints/eaw_func.sdc flow/config.mk | platform
+$(STAMPS)/synth: platform FORCE
+	$(call stamp,$(RTL_FILES) constraints/eaw_func.sdc,,$(RESULTS)/1_synth.odb)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 # outline and layout from the synthesized area
 plan: $(LAYOUT)/layout.tcl
-$(LAYOUT)/layout.tcl: $(RESULTS)/1_synth.odb flow/outline.tcl
+$(STAMPS)/plan: $(STAMPS)/synth FORCE
+	$(call stamp,flow/outline.tcl,synth,$(LAYOUT)/layout.tcl)
+$(LAYOUT)/layout.tcl: $(STAMPS)/plan $(RESULTS)/1_synth.odb
 	mkdir -p $(LAYOUT)
 	cd $(LAYOUT) && PLATFORM_DIR=$(PLATFORM_COPY) NETLIST=$(RESULTS)/1_2_yosys.v LAYOUT_DIR=$(LAYOUT) \
 		openroad -no_init -no_splash -exit $(CURDIR)/flow/outline.tcl >outline.log 2>&1 || { cat outline.log; exit 1; }
 	grep '^outline:' $(LAYOUT)/outline.log
 
 # floorplan, macros, taps and power grid
-# The flow tracks its own hook files, not the scan and layout inputs, so the
-# first floorplan step is redone here when they change.
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(LAYOUT)/layout.tcl flow/pins.tcl flow/scan_replace.tcl flow/fastroute.tcl
+$(STAMPS)/floorplan: $(STAMPS)/plan FORCE
+	$(call stamp,flow/pins.tcl flow/scan_replace.tcl flow/fastroute.tcl flow/macros.tcl flow/fences.tcl flow/pdn.tcl,plan,$(RESULTS)/2_floorplan.odb)
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(LAYOUT)/layout.tcl
 	$(ORFS) clean_floorplan
-	$(ORFS) $@
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/fences.tcl flow/pdn.tcl
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
 # placement with scan stitching
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/fence_groups.tcl
-	if [ flow/scan_stitch.tcl -nt $(RESULTS)/3_4_place_resized.odb ]; then rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_*; fi
-	$(ORFS) place
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call stamp,flow/scan_stitch.tcl flow/fence_groups.tcl flow/padding.tcl,floorplan,$(RESULTS)/3_place.odb)
+$(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS) do-place
 
 # clock tree
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/balance_clocks.tcl
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stamp,flow/pre_cts.tcl flow/post_cts.tcl flow/balance_clocks.tcl,place,$(RESULTS)/4_cts.odb)
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(ORFS) do-cts
 
 # routing
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/post_grt.tcl
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call stamp,flow/padding.tcl flow/post_grt.tcl,cts,$(RESULTS)/5_route.odb)
+$(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) do-route
 
 # fill, final report and gds
 final: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stamp,,route,$(RESULTS)/6_final.gds)
+$(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # the whole sign-off run and the project's own checks on the final database;
 # the bench figures (latency, frame time) come from the sign-off run
@@ -90,12 +127,12 @@ model-test:
 function:
 	signoff run signoff/eaw.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci/function
 
-# The function checks and the flow run side by side (6 and 8 threads), each
-# target's output shown whole when it ends.
+# The model tests, the function checks (6 threads) and the flow (8 threads)
+# run side by side, each target's output shown whole when it ends.
 .PHONY: flow-ci
 flow-ci:
 	bash .ci/flow.sh
 
-ci: model-test
-	$(MAKE) --no-print-directory -j2 --output-sync=target function flow-ci
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target model-test function flow-ci
 	@echo "ci: 4 passed, 0 failed"

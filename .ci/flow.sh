@@ -6,8 +6,9 @@ set -euo pipefail
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 threads=${NUM_CORES:-8}
-results=build/flow/results/asap7/eaw/base
-logs=build/flow/logs/asap7/eaw/base
+work=$PWD/build/ci/flow
+results=$work/results/asap7/eaw/base
+logs=$work/logs/asap7/eaw/base
 out=build/ci
 mkdir -p "$out"
 started=$SECONDS
@@ -21,32 +22,42 @@ for tool in yosys openroad signoff make; do
   command -v "$tool" >/dev/null || { echo "flow: $tool is not installed" >&2; exit 1; }
 done
 
-step platform
-scripts/setup_platform.sh
+# CI judges constraints, floorplan, scan and pins, not timing or congestion.
+# The flow here reads the slow corner alone and places without the timing
+# and routability passes and the detailed placement optimizer, at the
+# default step of 1.05, which needs a third of the iterations of the 1.02
+# that flow/config.mk keeps for the routability passes. The reports and the
+# early run read both corners themselves. CI has its own work folder, so
+# these settings never reach the sign-off database.
+settings=(WORK="$work" NUM_CORES="$threads" CORNERS= GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+  ENABLE_DPO=0 MAX_PLACE_STEP_COEF=1.05)
 
 step synthesis
-make synth NUM_CORES="$threads"
+make synth "${settings[@]}"
 
-# Global placement here leaves out its timing and routability passes and the
-# detailed placement optimizer, which took 25 of the 40 minutes at full size.
-# CI judges constraints, floorplan and scan, not timing or congestion.
+step floorplan
+make floorplan "${settings[@]}"
+
 step placement
-make place NUM_CORES="$threads" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 ENABLE_DPO=0
+make place "${settings[@]}"
 placed=$results/3_place.odb
 test -s "$placed"
 
-# tool reports on the placed database, one session a mode, beside the
-# early sign-off run
-orfs=(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$PWD/build/flow")
-step "flow reports and early sign-off"
+# The early run is the longest of the checks, so the tool reports (one
+# session a mode) and the floorplan check run beside it.
+step "early sign-off, flow reports and floorplan check"
+signoff run signoff/eaw.toml --early "$placed" --out "$out/early" -j "$((threads - 2))" >"$out/early.log" 2>&1 &
+early_run=$!
+
+orfs=(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$work")
+reports=()
 for mode in func shift; do
   rm -f "$logs/ci_$mode.log"
   "${orfs[@]}" run RUN_SCRIPT="$PWD/scripts/flow_report.tcl" RUN_LOG_NAME_STEM="ci_$mode" \
-    ODB="$PWD/$placed" MODE="$mode" >/dev/null 2>&1 &
+    ODB="$placed" MODE="$mode" >/dev/null 2>&1 &
+  reports+=($!)
 done
-early=0
-signoff run signoff/eaw.toml --early "$placed" --out "$out/early" -j "$((threads - 2))" || early=1
-wait
+wait "${reports[@]}" || true
 
 failed=0
 fail() {
@@ -85,14 +96,10 @@ for mode in func shift; do
   done
 done
 
-if ((early)); then
-  fail "early sign-off"
-fi
-
 step "floorplan check"
-settings=$("${orfs[@]}" print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER)
+values=$("${orfs[@]}" print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER)
 value() {
-  echo "$settings" | sed -n "s/^$1: //p"
+  echo "$values" | sed -n "s/^$1: //p"
 }
 if ! ODB="$placed" HALO_X=$(value MACRO_ROWS_HALO_X) HALO_Y=$(value MACRO_ROWS_HALO_Y) \
     MIN_ROUTING_LAYER=$(value MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(value MAX_ROUTING_LAYER) \
@@ -100,6 +107,14 @@ if ! ODB="$placed" HALO_X=$(value MACRO_ROWS_HALO_X) HALO_Y=$(value MACRO_ROWS_H
   fail "floorplan check"
 fi
 grep -q "^check_floorplan: all checks passed" "$out/check_floorplan.log" || fail "floorplan check"
+
+step "early sign-off"
+early=0
+wait "$early_run" || early=1
+cat "$out/early.log"
+if ((early)); then
+  fail "early sign-off"
+fi
 
 step done
 exit $failed
