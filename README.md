@@ -66,9 +66,12 @@ database of run full-flat:
 | die (width x height) | 285.498 x 180.90 um |
 | utilization at that area | 54.0% |
 
-The cell count stays 2.6 times the requirements' estimate of 48,000
-(124,861 synthesized, 23,179 of them registers; pending row
-`cells_planned`).
+The specification plans the measured size, 125,595 cells after flat
+synthesis in run closure-1, 23,168 of them registers, which is 2.6 times
+the requirements' first estimate of 48,000 (pending row `cells_planned`).
+The four lifting units hold 63% of the cells (`u_inv_l23` 20.4%, `u_inv_l1`
+16.8%, `u_fwd_l23` 14.4%, `u_fwd_l1` 11.7%) and the five stores 31% (`u_l23`
+12.3%), as the specification's section Size lists by unit.
 A smaller netlist needs fewer store readers or five-tick lifting steps,
 which the single-port schedule and the latency constant C = 200 do not
 allow, so the freeze keeps it, and the outline is sized to it.
