@@ -136,3 +136,28 @@ flow-ci:
 ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target model-test function flow-ci
 	@echo "ci: 4 passed, 0 failed"
+
+# hand-off views of the final database: GDS, LEF, netlists, and SPEF,
+# Liberty and constraints at each corner
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
+VIEWS_OUT ?= build/views
+VIEWS_CORNERS ?= SS TT FF
+views_odb = $(abspath $(VIEWS_ODB))
+views_out = $(abspath $(VIEWS_OUT))
+
+.PHONY: views
+views:
+	@test -s $(views_odb) || { echo "views: no database at $(views_odb)"; exit 1; }
+	rm -rf $(views_out)/eaw.* $(views_out)/eaw_physical.v $(views_out)/spef $(views_out)/lib $(views_out)/sdc $(views_out)/work
+	mkdir -p $(views_out)
+	if [ -s $(VIEWS_GDS) ]; then cp $(VIEWS_GDS) $(views_out)/eaw.gds; else echo "views: no GDS at $(VIEWS_GDS)"; fi
+	ODB=$(views_odb) OUT=$(views_out)/eaw.v openroad -no_init -no_splash -exit scripts/write_netlist.tcl
+	VIEWS_ODB=$(views_odb) VIEWS_OUT=$(views_out) openroad -no_init -no_splash -exit scripts/views/abstract.tcl
+	for corner in $(VIEWS_CORNERS); do \
+	  for mode in func shift; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/corner.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$mode \
+	      VIEWS_ODB=$(views_odb) VIEWS_OUT=$(views_out) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode || exit 1; \
+	  done; \
+	done
+	ls -l $(views_out) $(views_out)/spef $(views_out)/lib $(views_out)/sdc

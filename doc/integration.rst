@@ -1,0 +1,430 @@
+Cusk-EAW integration notes
+==========================
+
+``eaw`` reaches the ISP top as a hard block: a flat ASAP7 layout of 285.498
+by 180.90 um with nine ``fakeram_256x64`` macros inside, signals on M1 to M7
+and its own supply mesh on M8 and M9.
+The top places it, joins its supply pins on M9, delivers its three clocks
+and two resets, and times the neighbors' paths against its Liberty
+abstract.
+What is seen at the ports is specified in the interface document, and the
+floorplan and clock trees inside the block in the floorplan and clocking
+document.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final database
+(``build/flow/results/asap7/eaw/base/6_final.odb``) into ``build/views``.
+``VIEWS_ODB`` and ``VIEWS_OUT`` name another database and folder.
+Every corner is written in an openroad session of its own with that
+corner's Liberty alone, since with several corners loaded a fast view took
+the slow corner's clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written by
+   * - ``eaw.gds``
+     - layout, a copy of the flow's ``6_final.gds`` (left out when the
+       database has none)
+     - the flow's final stage
+   * - ``eaw.lef``
+     - outline, signal pins on their edge and layer, ``VDD`` and ``VSS``
+       on M9, every layer from M1 to M9 blocked whole apart from the pins
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``eaw.v``
+     - final netlist without the physical-only cells (taps, fill, decap)
+     - ``scripts/write_netlist.tcl``
+   * - ``eaw_physical.v``
+     - final netlist with every cell and the supply connections
+     - ``write_verilog -include_pwr_gnd``
+   * - ``spef/eaw_SS.spef``, ``_TT``, ``_FF``
+     - parasitics extracted by OpenRCX with the kit's rules; the kit has a
+       single extraction model, so the three files hold the same wires
+     - ``extract_parasitics``
+   * - ``lib/eaw_SS.lib``, ``_TT``, ``_FF``
+     - timing abstract in mode ``func``
+     - ``write_timing_model``, then ``scripts/views/abstract_margins.tcl``
+   * - ``sdc/eaw_func_SS.sdc`` to ``sdc/eaw_shift_FF.sdc``
+     - the block's constraints at its boundary, for each mode and corner
+     - ``scripts/views/corner.tcl``
+
+An unrouted database gives placement estimates in place of extracted
+parasitics, and views made from it serve only to try the scripts.
+The views are not committed.
+
+Placement and pins
+------------------
+
+The block is placed in its own orientation (R0), because each edge faces a
+fixed neighbor: the pixel input and the configuration crossbar to the west,
+the pixel output to the east, the capture front end to the south and the
+memory fabric to the north.
+Every signal pin is 0.024 um wide and 0.192 um deep at the die edge.
+Positions run from the die's lower left corner and name the pin centers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - layer, pitch
+     - span (um)
+   * - west
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,
+       ``s_axis_*``, ``core_rst_n``, ``core_clk``, ``axil_clk``,
+       ``axil_rst_n``, ``s_axil_*``, ``irq`` (south to north)
+     - M4, 0.288 um
+     - y 73.452 to 122.412, ``core_clk`` at 90.444
+   * - east
+     - ``m_axis_*``
+     - M4, 0.288 um
+     - y 87.564 to 93.036
+   * - south
+     - ``pt_s_data``, ``pt_s_ctrl``, ``pt_s_credit``, with ``fab_clk`` in
+       the middle slot (west to east)
+     - M5, 0.144 um
+     - x 121.452 to 164.076, ``fab_clk`` at 142.764
+   * - north
+     - ``pt_n_data``, ``pt_n_ctrl``, ``pt_n_credit``
+     - M5, 0.144 um
+     - x 121.452 to 164.076
+
+Bit ``k`` of the write path and of the credit return uses the same slot on
+the south and north edges, so the front end and the fabric connect straight
+across the block.
+The pixel neighbors abut the west and east edges.
+The LEF blocks every layer from M1 to M9 over the whole block, so the top
+routes nothing across it, and the 296 pass-through signals cross it inside.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - period
+     - relation
+     - the top delivers
+   * - ``core_clk``
+     - 0.943 ns
+     - reference
+     - the core clock
+   * - ``axil_clk``
+     - 1.886 ns
+     - ``core_clk`` divided by two, timed as synchronous
+     - the divided clock, with its rising edges aligned to ``core_clk``'s
+       at the block's two clock pins
+   * - ``fab_clk``
+     - 1.000 ns
+     - asynchronous to both
+     - the fabric clock, at any phase
+
+The register file and the core exchange signals on every ``axil_clk`` edge
+with one ``core_clk`` period for each path.
+Inside the block the ``axil_clk`` tree is delayed by a buffer chain at its
+pin until its mean arrival at the crossing registers equals
+``core_clk``'s, so the two clocks must reach the block's pins with the same
+latency from the ISP clock controller.
+Any skew between the two pins adds one for one to the paths between the
+domains.
+No signal crosses between ``fab_clk`` and the other clocks.
+
+The block's insertion delay, from each clock pin to the register that its
+port budgets count from, is folded into the hand-off constraints.
+On the development run described under Timing abstract it was (early and
+late, mode ``func``, placement estimates for the wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 341.6, 394.1
+     - 277.6, 316.4
+     - 242.6, 278.7
+   * - ``axil_clk``
+     - 296.1, 343.0
+     - 227.2, 261.9
+     - 190.7, 219.3
+   * - ``fab_clk``
+     - 94.9, 110.6
+     - 79.5, 92.2
+     - 71.4, 82.6
+
+The abstract also gives the spread of the insertion over every register of
+a clock as the clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, for balancing the top's tree.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously at the pin, and
+released on the second rising edge of their clock after the pin rises.
+Each is synchronized inside the block, so the top needs no synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - synchronized on
+     - alone, it
+   * - ``core_rst_n``
+     - ``core_clk``, and on ``axil_clk`` for the register file
+     - ends any stripe, clears the active set, the sequencer and every store
+       pointer, drops ``s_axis_tready`` and ``m_axis_tvalid``, holds the
+       AXI4-Lite readies low and clears ``APPLY`` and ``STATUS.ACTIVE``; the
+       shadow registers keep their values
+   * - ``axil_rst_n``
+     - ``axil_clk``
+     - returns the shadow registers, ``APPLY``, the interrupt status and
+       enables to their reset values and holds the AXI4-Lite readies low;
+       the active set is kept and a stripe in progress goes on
+
+The ready ports of ``s_axis`` and ``s_axil`` and the valid ports of
+``m_axis``, ``s_axil_b`` and ``s_axil_r`` fall as soon as a reset pin is
+asserted, through gates from the synchronizer's clear, so no transfer
+completes at the next edge while the logic behind the port is in reset.
+After a core reset, software must set ``APPLY`` again before the input takes
+a sample.
+The pass-through has no reset.
+Its outputs are known two ``fab_clk`` cycles after its inputs are, so a
+fabric reset needs nothing from the block.
+In mode ``shift`` the tester holds both reset pins high.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's port registers,
+minimum delays are 0, and every input is driven by a
+``BUFx4_ASAP7_75t_L``.
+Every port is registered at the boundary, and ``m_axis_tready`` goes to a
+skid buffer, so no path runs from an input port to an output port other
+than from the reset pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - input, output (max)
+     - load
+   * - ``func``
+     - ``s_axis_*``, ``m_axis_*``
+     - ``core_clk``
+     - 380 ps, 380 ps
+     - 3 fF
+   * - ``func``
+     - ``s_axil_*``, ``irq``
+     - ``axil_clk``
+     - 1.0 ns, 1.0 ns
+     - 10 fF
+   * - ``func``
+     - ``pt_*``
+     - ``fab_clk``
+     - 500 ps, 500 ps
+     - 5 fF
+   * - ``func``
+     - ``core_rst_n``, ``axil_rst_n``
+     - none
+     - 1.886 ns from the pin to every endpoint, no hold check
+     -
+   * - ``func``
+     - ``scan_in``
+     - none
+     - 1.0 ns from the pin, no hold check
+     -
+   * - ``shift``
+     - every port, at 100 MHz on all three clocks
+     - the port's own clock; ``scan_out`` that of its chain
+     - 3.0 ns, 3.0 ns
+     - 5 fF
+   * - ``shift``
+     - ``core_rst_n``, ``axil_rst_n``
+     - none
+     - 10 ns from the pin, no hold check
+     -
+
+In ``func`` the scan outputs are held low by ``test_mode`` and carry no
+budget.
+
+The hand-off constraints give each budget against the clock's edge at the
+block's clock pin.
+Each delay there is the budget plus the block's insertion delay at that
+corner (late for ``-max``, early for ``-min``), added to an input delay and
+subtracted from an output delay, so that an output delay can be negative.
+The clocks stay propagated, because with ideal clocks the timer drops the
+abstract's own clock tree from its arcs.
+The clock ports have no driver there, since the top's tree drives them.
+At the top the delays count from the clock's arrival at the block's pin
+(``-reference_pin`` on the instance's clock pin), so the top's own latency
+to that pin adds to both sides of each path.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are block pins on M9, vertical straps 1.6 um wide from
+y 2.151 to 178.749 um.
+They stand in 13 pairs, one pair every 21.6 um, each ``VSS`` strap 3.2 um
+west of its ``VDD`` strap.
+The M8 straps below them run east to west at the same width and pitch.
+The top joins its grid or its bumps to the M9 straps.
+The block's signals stop at M7, so M8 and M9 carry supply alone.
+
+The block's own static drop is 1.37% on ``VDD`` (9.62 mV) and 1.35% on
+``VSS`` (9.45 mV) at 88.0 mW of workload power at the typical corner
+(0.70 V), with every macro clocked and each rail held at its M9 pins, as
+sign-off measured it on run full-flat's final database.
+Drops of the levels add, so the top's grid and bumps may drop at most 1.63%
+(11.4 mV) on ``VDD`` and 1.65% (11.6 mV) on ``VSS`` up to the block's M9
+pins to keep the 3% per rail.
+That database has the outline of before RTL freeze, so the drop must be
+measured again on the final database.
+
+Timing abstract
+---------------
+
+``lib/eaw_CORNER.lib`` describes the block as one cell ``eaw`` in mode
+``func``: a setup and a hold value from each input to its clock pin, and
+clock-to-output delays that include the block's clock tree, as tables in
+the output load.
+It is read with that corner's cell libraries, one corner a session, and the
+LEF gives the cell's layout.
+The top's clocks must be propagated, and its 5% derates apply to the
+abstract's delay arcs as to any cell.
+
+``write_timing_model`` writes the model from the block's own constraints
+without their drivers, because it would count a driver into every arc and
+the top adds its own.
+It leaves out the constraints' timing derates and keeps only the slowest
+clocked path of each output.
+``scripts/views/abstract_margins.tcl`` therefore sets the abstract's
+boundary from the same session's derated timing of the flat block.
+Every input with a port budget gets its setup and hold values from it.
+Every output's clock-to-output arc is moved to its slowest arrival at the
+port's own load, and an output whose fastest clocked path is shorter (most
+of all the reset-gated ready, valid and interrupt outputs) gets a second
+arc for that path, which the timer takes for hold.
+The timer keeps only one of two alike arcs, so the two arcs carry the
+conditions ``!scan_en`` and ``!test_mode``, which hold in mode ``func``.
+The reset and scan inputs have no port budget and keep the model's values.
+
+``scripts/views/boundary_check.sh build/views`` compares the two readings of
+the boundary at each corner.
+It times a wrapper whose only cell is the abstract, under the hand-off
+constraints of mode ``func``, and the flat final netlist with its SPEF under
+the block's own constraints, and prints the worst setup and hold slack of
+every port group on both sides.
+They must agree within 10 ps.
+
+Agreement with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from a development run of ``make views`` and the
+check on the clock-tree database of the rebuild under way (``4_cts.odb`` of
+22 December, 17:31 UTC, SHA-1 ``a041b9f2``), whose wires are placement
+estimates.
+They are estimates, and the check must be run again on the final database.
+A positive difference means that the abstract reads the slack better than
+flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest setup difference (ps)
+     - largest hold difference (ps)
+     - result
+   * - SS
+     - +8.4 (``pt_s`` inputs)
+     - -2.2 (``s_axil`` inputs)
+     - pass
+   * - TT
+     - +7.3 (``s_axil`` outputs)
+     - -2.8 (``s_axis`` outputs)
+     - pass
+   * - FF
+     - +12.6 (``s_axil`` outputs)
+     - -2.4 (``pt_n`` outputs)
+     - fail
+
+The inputs read up to 8.5 ps better through the abstract, because their
+values were taken with an ideal edge at the port, while flat timing sees the
+slew of the outside driver.
+The failure at FF lies on the AXI4-Lite read-data and response outputs.
+On this placement their output buffers stand far from the pins (a port wire
+of 45.8 ps on ``s_axil_rdata[2]`` at FF), and the model session times those
+wires from the placement estimate while the flat side reads them from the
+written SPEF.
+That is the likely cause, but it was not confirmed, and it stays open until
+the check runs on a routed database, where both sides read one extracted
+SPEF.
+
+The check does not judge the reset pins and ``scan_in``, which are bounded
+only by ``set_max_delay -ignore_clock_latency``.
+The abstract's values include the block's clock insertion, which such a
+bound leaves out, so it reads them 145 to 353 ps better than flat timing.
+The top must time those bounds on the flat netlist.
+
+Given the FF abstract in place of the SS one (``lib/eaw_SS.lib`` replaced by
+``lib/eaw_FF.lib`` of the same run), the check fails at SS on all eleven
+judged port groups, by up to 277.2 ps (``irq`` setup).
+Before the derated values and the second output arcs were added, the same
+run read input setup up to 46 ps and output hold up to 168 ps better through
+the abstract.
+
+Estimates from the macro view
+-----------------------------
+
+The kit's ``fakeram_256x64`` has a typical Liberty view only, which is used
+at every corner with a 10% derate.
+The following figures rest on it and are estimates:
+
+- the macro read of 218 ps clock-to-output and every slack at SS and FF on a
+  path into or out of a macro, hold into the macros included;
+- the macros' share of the workload power (1.345 pJ on each clock edge,
+  2.85 mW at 1.06 GHz, and 0.13 mW of leakage each) and so the 88.0 mW and
+  the static drop above.
+
+No port path passes through a macro, so the abstract's arcs do not depend
+on the macro view.
+
+Known limits of the function
+----------------------------
+
+Two faults found by the design review stay open (DR-14 and DR-15, pending
+rows ``high_contrast_wrap`` and ``horizontal_update_weights``).
+At unity gain and zero coring the rebuild is exact for any input, so both
+show only where software sets other gains or thresholds.
+
+Coefficients are 16 bits and wrap.
+A level is free of wrap while the local contrast of the input stays at or
+below 16,383 at level 1, 4,095 at level 2 and 1,023 at level 3 (in input
+codes, over the level's support).
+Above that a detail can wrap and is then read by the band unit as a
+different number: a single white column (65535) at an odd position on
+black gives a detail that reads as -1, and any coring threshold above 1
+removes the column.
+The tone mapping must treat gains and coring as acting on wrapped values
+where the input has such contrast, which natural images rarely reach (the
+workload image peaks at 9,971 within 29 by 29 samples, with no wrapped
+coefficient), while test charts and clipped highlights beside black can.
+
+The horizontal inverse update takes its neighbor weights from details that
+are rebuilt from the modified ``HL`` and ``HH`` bands, whereas the forward
+update used the unmodified ones.
+With a gain far from unity, or coring, it can weight the two neighbors
+differently from the forward step at a strong edge crossed by a row, and
+leave a faint halo one sample wide beside the edge (a gain of 1/8 turns
+details of 8 and 1000 into 1 and 125, which get the same weight).
+The vertical update has no such fault.
+Downstream processing must expect such halos at high-contrast vertical
+edges when the detail gains are well below unity.
