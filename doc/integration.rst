@@ -137,7 +137,8 @@ No signal crosses between ``fab_clk`` and the other clocks.
 The block's insertion delay, from each clock pin to the register that its
 port budgets count from, is folded into the hand-off constraints.
 On the development run described under Timing abstract it was (early and
-late, mode ``func``, placement estimates for the wires):
+late, mode ``func``, placement estimates for the wires; at FF the clock-tree
+database gave 242.6 and 278.7 ps for ``core_clk``):
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +150,7 @@ late, mode ``func``, placement estimates for the wires):
    * - ``core_clk``
      - 341.6, 394.1
      - 277.6, 316.4
-     - 242.6, 278.7
+     - 242.3, 279.1
    * - ``axil_clk``
      - 296.1, 343.0
      - 227.2, 261.9
@@ -329,10 +330,13 @@ Agreement with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from a development run of ``make views`` and the
-check on the clock-tree database of the rebuild under way (``4_cts.odb`` of
-22 December, 17:31 UTC, SHA-1 ``a041b9f2``), whose wires are placement
-estimates.
+check on the global-route database of the rebuild under way (``5_1_grt.odb``
+of 22 December, 18:21 UTC, SHA-1 ``89b04052``), whose wires are placement
+estimates, since it has no detailed routing.
 They are estimates, and the check must be run again on the final database.
+The clock-tree database of the same rebuild (``4_cts.odb``, SHA-1
+``a041b9f2``) gave largest differences within 0.3 ps of these, with the same
+failure.
 A positive difference means that the abstract reads the slack better than
 flat timing.
 
@@ -344,7 +348,7 @@ flat timing.
      - largest hold difference (ps)
      - result
    * - SS
-     - +8.4 (``pt_s`` inputs)
+     - +8.7 (``pt_s`` inputs)
      - -2.2 (``s_axil`` inputs)
      - pass
    * - TT
@@ -356,7 +360,7 @@ flat timing.
      - -2.4 (``pt_n`` outputs)
      - fail
 
-The inputs read up to 8.5 ps better through the abstract, because their
+The inputs read up to 8.7 ps better through the abstract, because their
 values were taken with an ideal edge at the port, while flat timing sees the
 slew of the outside driver.
 The failure at FF lies on the AXI4-Lite read-data and response outputs.

@@ -112,8 +112,8 @@ foreach line $lines {
     continue
   }
 
-  # the block's own cells
-  if {[string match "*get_lib_cells*" $line]} {
+  # the block's own cells, and its name, which the top does not have
+  if {[string match "*get_lib_cells*" $line] || [string match "current_design *" $line]} {
     continue
   }
 
