@@ -381,9 +381,9 @@ The top must time those bounds on the flat netlist.
 Given the FF abstract in place of the SS one (``lib/eaw_SS.lib`` replaced by
 ``lib/eaw_FF.lib`` of the same run), the check fails at SS on all eleven
 judged port groups, by up to 277.2 ps (``irq`` setup).
-Before the derated values and the second output arcs were added, the same
-run read input setup up to 46 ps and output hold up to 168 ps better through
-the abstract.
+Before the derated values and the second output arcs were added, the
+clock-tree database read input setup up to 46 ps and output hold up to
+168 ps better through the abstract.
 
 Estimates from the macro view
 -----------------------------
