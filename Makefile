@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(if $(RTL),$(RTL),$(wildcard rtl/*.sv))
 
-.PHONY: platform synth plan floorplan place cts route final signoff early clean-flow
+.PHONY: platform synth plan floorplan place cts route eco final signoff early clean-flow
 
 platform:
 	scripts/setup_platform.sh
@@ -45,7 +45,7 @@ FORCE:
 # synthesis
 synth: $(RESULTS)/1_synth.odb
 $(STAMPS)/synth: platform FORCE
-	$(call stamp,$(RTL_FILES) constraints/eaw_func.sdc,,$(RESULTS)/1_synth.odb)
+	$(call stamp,$(RTL_FILES) constraints/eaw_func.sdc flow/synth_names.tcl,,$(RESULTS)/1_synth.odb)
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -85,17 +85,32 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 # routing
-route: $(RESULTS)/5_route.odb
+# The router's memory grows with the share of a pass done, to 43 GB at 10
+# threads (run closure-1), so its thread count is pinned here.
+ROUTE_CORES ?= 10
+route: $(RESULTS)/5_2_route_drt.odb
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stamp,flow/padding.tcl flow/post_grt.tcl,cts,$(RESULTS)/5_route.odb)
-$(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
+	$(call stamp,flow/padding.tcl flow/post_grt.tcl,cts,$(RESULTS)/5_2_route_drt.odb)
+$(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+# hold ECO on the routed database, then the fill cells
+eco: $(RESULTS)/5_route.odb
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call stamp,flow/eco/hold.tcl,route,$(RESULTS)/5_route.odb)
+$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_route_drt.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
+		ECO_IN=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # fill, final report and gds
 final: $(RESULTS)/6_final.gds
-$(STAMPS)/final: $(STAMPS)/route FORCE
-	$(call stamp,,route,$(RESULTS)/6_final.gds)
+$(STAMPS)/final: $(STAMPS)/eco FORCE
+	$(call stamp,,eco,$(RESULTS)/6_final.gds)
 $(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS) do-finish

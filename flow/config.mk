@@ -49,10 +49,9 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-# Unpacked arrays stay registers under their own names: with memory
-# inference, synthesis widened them into one memory word and renamed every
-# bit (thr_q[7][6] became thr_q[0][118]), which the rtl check could not match.
-export SYNTH_SLANG_ARGS = --no-implicit-memories
+# Register arrays keep one word of flops an element, and registers that the
+# design reads are kept from merging, so that each flop has its RTL name.
+export SYNTH_CANONICALIZE_TCL = $(EAW_ROOT)/flow/synth_names.tcl
 export ABC_AREA = 1
 
 # floorplan

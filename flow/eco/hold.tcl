@@ -1,0 +1,100 @@
+# ECO on the routed database: hold repair with extracted parasitics.
+# Hold buffers go in among the routed cells, which stay where they are, and
+# only the nets whose pins changed are routed again. Run through the flow's
+# environment, which gives the corners, the libraries and the router's
+# settings:
+#   make -C $FLOW_HOME DESIGN_CONFIG=... WORK_HOME=... run RUN_SCRIPT=flow/eco/hold.tcl \
+#     ECO_IN=routed.odb ECO_OUT=patched.odb [HOLD_ECO_MARGIN=15]
+
+source $::env(SCRIPTS_DIR)/util.tcl
+set ::env(EAW_SCAN_FREE) 1
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+read_sdc $::env(EAW_ROOT)/constraints/eaw_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+# delay cells for hold, as after the tree (flow/post_cts.tcl)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+set block [ord::get_db_block]
+
+# extracted wires
+# OpenRCX has one model for the kit, so both corners read the same wires.
+# The margin covers the difference to sign-off's minimum-RC fast corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc hold_summary {label} {
+  foreach corner $::env(CORNERS) {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max 0]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+    puts [format "eco: %s %s hold worst %.1f ps, %d endpoints below 0" $label $corner $worst [llength $paths]]
+  }
+}
+hold_summary before
+
+# repair
+set margin [expr {[info exists ::env(HOLD_ECO_MARGIN)] ? $::env(HOLD_ECO_MARGIN) : 15}]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin -setup_margin 0 -repair_tns 100 -max_buffer_percent 5 -verbose
+
+# New and resized cells are legalized while the rest stays locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets of every new, resized or moved cell lose their wires and are
+# routed again from new guides.
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  if {![dict exists $before $name]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $added cells added, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+hold_summary after
+write_db $::env(ECO_OUT)
