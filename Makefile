@@ -71,7 +71,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(LAYOUT)/layout.tcl
 # placement with scan stitching
 place: $(RESULTS)/3_place.odb
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
-	$(call stamp,flow/scan_stitch.tcl flow/fence_groups.tcl flow/padding.tcl,floorplan,$(RESULTS)/3_place.odb)
+	$(call stamp,flow/scan_stitch.tcl flow/fence_groups.tcl,floorplan,$(RESULTS)/3_place.odb)
 $(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 	$(ORFS) clean_place
 	$(ORFS) do-place
@@ -90,7 +90,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 ROUTE_CORES ?= 10
 route: $(RESULTS)/5_2_route_drt.odb
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stamp,flow/padding.tcl flow/post_grt.tcl,cts,$(RESULTS)/5_2_route_drt.odb)
+	$(call stamp,flow/post_grt.tcl,cts,$(RESULTS)/5_2_route_drt.odb)
 $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt

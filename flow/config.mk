@@ -79,11 +79,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(EAW_ROOT)/flow/fence_groups.tcl
 export PRE_RESIZE_TCL = $(EAW_ROOT)/flow/scan_stitch.tcl
-# A free site on each side of every cell in detailed placement, because two
-# thirds of the first router pass's violations were end-of-line keep-out and
-# spacing on M2 at abutting cells' pins (run frozen-outline).
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
-export PRE_DETAIL_PLACE_TCL = $(EAW_ROOT)/flow/padding.tcl
 
 # signal layers
 export MIN_ROUTING_LAYER = M2
@@ -95,7 +90,6 @@ export MAX_ROUTING_LAYER = M7
 # were on M2, at 22.65% of the tracks in use overall, so global routing
 # leaves M2 and M3 more room for pin access.
 export FASTROUTE_TCL = $(EAW_ROOT)/flow/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(EAW_ROOT)/flow/padding.tcl
 # See flow/post_grt.tcl for why the stock repair is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(EAW_ROOT)/flow/post_grt.tcl

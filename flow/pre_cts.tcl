@@ -1,5 +1,3 @@
-source $::env(EAW_ROOT)/flow/padding.tcl
-
 # clock wires on M5
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M4 and up where M5 has 19, so the tree is built against M5.
