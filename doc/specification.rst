@@ -486,6 +486,8 @@ The block is planned at its measured size.
 Flat synthesis of the frozen RTL with ``WEIGHT_DEPTH`` 16 gives 125,595
 cells in run closure-1, 23,168 of them registers, and 22,435 um\ :sup:`2`
 with the nine macros (6,192 um\ :sup:`2` of them).
+With register names kept through synthesis for the rtl check, the same RTL
+gives 126,452 cells and 23,935 registers (run rtl-kept).
 The requirements' first estimate was about 48,000 cells, and trial
 synthesis put every table depth far above it (see the run record Trial
 synthesis and weight-table depth).

@@ -127,6 +127,9 @@ gives, because a gate-level run starts from random flops and may access a
 macro before its reset has acted.
 The first error of a run is reported as ``store NAME:`` with the rule
 broken, and fails the run.
+At gate level the check has passed all 24 runs of ``signoff run --only
+gatesim`` on the synthesized netlist and the clock-tree netlist of run
+closure-1, and on the synthesized netlist of run rtl-kept.
 
 In runs without stalls each stripe must take its ``H * W`` samples in
 ``H * W`` consecutive cycles, and every line must leave ``7 * W + C`` cycles
