@@ -10,11 +10,10 @@ The block is flat on ASAP7 with nine `fakeram_256x64` line stores, and it
 also carries the capture front end's 288-bit write path to the memory fabric
 through two `fab_clk` register stages each way.
 
-![final layout](runs/img/full-flat-final.png)
+![routed layout](runs/img/closure-1-routed.png)
 
-*Placement density of run full-flat's final database (macros dark red, the
-two pass-through fences in the center band, hold buffers in the dark
-patches).*
+*Run closure-1 after two passes of the detailed router: standard cells,
+the nine macros in two rows, the supply straps and the signal wires.*
 
 ## Status
 
@@ -26,30 +25,27 @@ The first whole sign-off run (run signoff-whole, on the final database of
 run full-flat) ended `SIGNOFF FAIL`: 21 checks passed, rtl failed, and
 routing, drc, lvs, slack, clocks and electrical are open.
 Setup is met in both modes at the slow, typical and fast corners with
-extracted parasitics.
-The misses, each in `signoff/pending` with its figure, are hold (-87.0 ps
-at the fast corner, worst from a store's address register into its macro),
-the slew of the clock gates' enable nets and of eight register clock pins,
-32 scan ports without a buffer, 2,971 router violations and 143 shorts
-left after two passes of the detailed router, 48 DRC violations in the
-windows drawn, and the rtl check, which finds 10,012 registers unmatched
-and 152 different while equiv and the bench on both netlists pass; it
-fails the same way on the synthesized netlist, where synthesis changed
-the names of 2,090 RTL registers.
+extracted parasitics; the misses, each in `signoff/pending` with its
+figure, are hold (-87.0 ps at FF), slew on the clock gates' enables and on
+eight register clock pins, 2,971 router violations and 143 shorts after two
+router passes, 48 DRC violations in the windows drawn, and the rtl check.
+No whole sign-off run has been made since.
 
-Run frozen-outline takes the frozen RTL through the flow's fixes for these
-classes: a fixed outline at 54%, a buffer on every scan port, the macros
-clocked from their registers' gate nets, the delay cells `HB1xp67` to
-`HB4xp67` freed for hold repair, and slew, setup and hold repair at global
-route.
-It reached global routing with no overflow, setup met and hold met within
-its 10 ps margin in the flow's own view.
-Its detailed routing, stopped by setting after three passes, left 2,298
-router violations (3,981 after two passes, where run full-flat had 4,307).
-On its wires as OpenRCX extracts them, setup is met (+116.8 ps at the slow
-corner) and hold misses by 59.3 ps at the slow corner and 54.9 ps at the
-fast one; the hold ECO, fill, the GDS and a sign-off run on it have not
-been run.
+Closure works through these classes at their causes (figures from commit
+`223b1c0` and the runs it names):
+
+| class | cause found | fix | effect |
+|---|---|---|---|
+| hold cells | scan hops between clock gates' subtrees share only the clock root, so the derates on both branches cost each hop about 40 ps of hold | chains ordered by clock gate within 30 um tiles | after the tree 5,373 hold cells against 12,356 stitched by location, hold met with its 10 ps margin (run closure-1) |
+| rtl check | synthesis widened register arrays into one memory word and merged equal registers, so 2,090 to 3,707 RTL registers had no partner | arrays mapped one word an element and read registers kept before synthesis | the check passes on the synthesized netlist (run rtl-kept); no layout from it yet |
+| clock-gate enable slew | no design repair between placement and global route | the repair at global route fixes it | no pin over its limit on the global-route database of run closure-1 (enables at most 302 ps of 320 at the slow corner) |
+| clock-pin slew | tree leaves not limited | 70 ps limit on the tree at the slow corner | at most 37.2 ps (slow) and 34.8 ps (typical) at global route |
+| router violations | end-of-line keep-out between the access wires of one cell's pins on M2 | placement padding tried, with no effect | 35,408 violations after the first pass and 3,878 after the second (33,610 and 3,981 without padding, run frozen-outline), so the padding is taken out again; the router's later passes have not been run on this netlist (run closure-1) |
+| router memory | the router's memory grows with the share of a pass done, not with threads | pinned at 10 threads | 45.7 GB at 10 threads against 47.7 GB at 13; above what a 48 GB machine leaves without swap (run closure-1) |
+
+The hold ECO on the routed database (`make eco`, `flow/eco/hold.tcl`) is in
+the flow but has not been run, and no routed database has reached fill,
+GDS or sign-off since run full-flat.
 
 ## RTL freeze
 
@@ -85,27 +81,27 @@ gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz at SS, 0.63 V, 100 C | sign-off setup met in `func` and `shift` at SS, TT and FF with extracted parasitics (WNS +23.9 ps at SS, TNS 0); after the tree +0.8 ps and at global route +1.0 ps in the flow's view | signoff-whole, frozen-outline |
+| core clock | 1.06 GHz at SS, 0.63 V, 100 C | sign-off setup met in `func` and `shift` at SS, TT and FF with extracted parasitics (WNS +23.9 ps at SS, TNS 0); run closure-1 after two router passes, OpenRCX wires at the flow's slow corner: +143.7 ps | signoff-whole, closure-1 |
 | AXI4-Lite, fabric clocks | 530 MHz, 1.0 GHz | after the tree WNS +496.7 ps, +206.2 ps | full-flat |
-| hold | met at every corner | sign-off: -87.0 ps on 2,458 endpoints at FF, -58.1 ps on 370 at SS (mode `func`), worst into a macro; with the frozen outline and the delay cells for repair, -34.1 ps on 99 endpoints at FF after the tree and met with its 10 ps margin at global route (flow's view) | signoff-whole, frozen-outline |
-| routing | no overflow, DRC clean | global route: no overflow (frozen-outline, 20.30% of the tracks; full-flat, 22.65%); detailed routing of full-flat stopped after two passes: 2,971 router violations and 279 shorts at sign-off | signoff-whole, frozen-outline |
+| hold | met at every corner | sign-off: -87.0 ps on 2,458 endpoints at FF, -58.1 ps on 370 at SS (mode `func`), worst into a macro; run closure-1 met its 10 ps margin at global route and reads -45.4 ps (295 endpoints) at the slow corner and -42.9 ps (1,077) at the fast one on OpenRCX wires, for the hold ECO, which has not been run | signoff-whole, closure-1 |
+| routing | no overflow, DRC clean | global route: no overflow (closure-1, 21.69% of the tracks); detailed routing has not run to its end: 3,878 router violations after two passes (closure-1), 2,971 and 279 shorts at sign-off on run full-flat | signoff-whole, closure-1 |
 | testbench on RTL | all runs pass | 12 of 12 pass | signoff bench |
-| testbench on the synthesized netlist | all runs pass | 12 of 12 pass (three random starts and all ones) | signoff gatesim, full-flat synthesis |
-| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes; rtl fails (10,012 registers unmatched, 152 next states different, 6 undecided), and fails the same way on the synthesized netlist alone: register names that synthesis changed (arrays widened into one memory word, merged and constant registers); open | signoff-whole, rtl probe in its record |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 caught; five survivors, each explained in the verification plan | signoff mutants |
+| testbench on the synthesized netlist | all runs pass | 24 of 24 (three random starts and all ones, synthesized and final netlists) with the store access check in the macro model | signoff gatesim, closure-1 and rtl-kept synthesis |
+| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes and rtl fails on run full-flat's final netlist; with register names kept through synthesis, rtl passes on the synthesized netlist (24,385 of 24,387 next states proved, 2 on random runs), and no final netlist has been built from that synthesis yet | signoff-whole, rtl-kept |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 caught; survivors 28, 90 and 104 change nothing at any port or macro pin, as the verification plan shows | signoff mutants |
 | frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,111) | bench workload |
 | latency | `7 * line_period + C`, `C` at most 200 | `7 * 512 + 200` cycles (3,784) | bench workload |
-| cells | about 48,000 (the locked limits plan 96,000) | 124,861 synthesized flat (`WEIGHT_DEPTH` 16), 144,324 on the final database; the size check passes (bar 1.5 times the locked plan) | signoff-whole |
+| cells | the specification's measured 125,595 (the locked limits plan 96,000) | 125,595 synthesized flat (`WEIGHT_DEPTH` 16, closure-1), 126,452 with register names kept (rtl-kept), 133,520 at global route; the size check's bar is 144,000 | closure-1, rtl-kept |
 | utilization | 54% | 48.5% placed on the frozen outline; 59.8% on run full-flat's final database (60.2% as sign-off counts), on the outline of before the freeze | frozen-outline, full-flat |
 | aspect ratio | about 1.6:1, long side east-west | 1.592 (281.178 x 176.58 um core, fixed at RTL freeze) | frozen-outline |
-| SLVT share | at most 25% of cells | 2.6% of 144,324 on the final database (the clock tree's buffers and repair swaps) | full-flat |
+| SLVT share | at most 25% of cells | 2.8% of 133,520 at global route (closure-1); 2.6% of 144,324 on run full-flat's final database | closure-1, full-flat |
 | no control output unknown after reset | four-state simulation | `XPROP PASS` on the final netlist (and on the placed one) | full-flat |
 | scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,173 flops, on the final netlist (and on the placed one) | full-flat |
 | RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff coverage |
 | static IR drop | 3% per rail | 1.37% on VDD (9.62 mV), static, at 88.0 mW of workload power; `ir` and `power` pass | signoff-whole |
 | DRC, LVS | clean | DRC: 48 violations in the 101 windows drawn of 504; LVS: 143 shorts | signoff-whole |
-| 256x128 references | none | the kit copy has no 256x128 view | kit set-up |
-| CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 22.2 minutes from a clean clone, beside another run's synthesis and placement; the flow through placement is the long branch (22.1 of the 22.2 minutes) | ci-frozen |
+| 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
+| CI | passes, aims at 20 minutes | flow branch 17.1 minutes (was 22.1), function checks beside it; `ci: 4 passed, 0 failed` in 18.0 minutes from a clean clone with an empty HOME, at commit `38fd97a` | ci-time, ci-closure |
 
 Open items are listed with their figures in `signoff/pending`.
 
@@ -133,10 +129,12 @@ The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` is a sign-off.
-Detailed routing of this netlist peaked at 45.5 GB (run full-flat), so
-`make signoff` needs a machine of 48 GB or more; the run here had a 64 GB
-swap file beside 47 GB, of which it used 2 GB while a CI test ran beside
-it.
+Detailed routing of this netlist peaks at 45.7 GB with its pinned 10
+threads (run closure-1; 47.7 GB with 13 in run frozen-outline), because the
+router's memory grows with the share of a pass done.
+`make signoff` therefore needs a machine of 48 GB with at least 8 GB of
+swap, or 56 GB of memory; the runs here had a 64 GB swap file beside 47 GB
+and used 2 to 3 GB of it.
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
@@ -146,7 +144,8 @@ does not apply.
 |---|---|
 | `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement with the early sign-off run and the floorplan check (`.ci/run` calls it) |
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages, each saving its database under `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `eco` is the hold ECO on the routed database (`flow/eco/hold.tcl`), not yet run |
+| `make views` | hand-off views of the final database under `build/views` (see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run, and the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check) |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
 | `python3 scripts/store_tables.py` | regenerates the store slot tables |
