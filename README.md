@@ -31,15 +31,15 @@ eight register clock pins, 2,971 router violations and 143 shorts after two
 router passes, 48 DRC violations in the windows drawn, and the rtl check.
 No whole sign-off run has been made since.
 
-Closure works through these classes at their causes (figures from commit
-`223b1c0` and the runs it names):
+Closure works through these classes at their causes (each figure names its
+run, and the run table gives the run's commit):
 
 | class | cause found | fix | effect |
 |---|---|---|---|
 | hold cells | scan hops between clock gates' subtrees share only the clock root, so the derates on both branches cost each hop about 40 ps of hold | chains ordered by clock gate within 30 um tiles | after the tree 5,373 hold cells against 12,356 stitched by location, hold met with its 10 ps margin (run closure-1) |
 | rtl check | synthesis widened register arrays into one memory word and merged equal registers, so 2,090 to 3,707 RTL registers had no partner | arrays mapped one word an element and read registers kept before synthesis | the check passes on the synthesized netlist (run rtl-kept); no layout from it yet |
-| clock-gate enable slew | no design repair between placement and global route | the repair at global route fixes it | no pin over its limit on the global-route database of run closure-1 (enables at most 302 ps of 320 at the slow corner) |
-| clock-pin slew | tree leaves not limited | 70 ps limit on the tree at the slow corner | at most 37.2 ps (slow) and 34.8 ps (typical) at global route |
+| clock-gate enable slew | no design repair between placement and global route | the repair at global route fixes it | no pin over its limit on the global-route database of run closure-1 (enables at most 302 ps of 320 at the slow corner), none on its extracted routed wires (enables at most 94.8 ps) |
+| clock-pin slew | tree leaves not limited | 70 ps limit on the tree at the slow corner | at most 37.2 ps (slow) and 34.8 ps (typical) at global route, 14.3 ps (typical) on extracted routed wires (run closure-1) |
 | router violations | end-of-line keep-out between the access wires of one cell's pins on M2 | placement padding tried, with no effect | 35,408 violations after the first pass and 3,878 after the second (33,610 and 3,981 without padding, run frozen-outline), so the padding is taken out again; the router's later passes have not been run on this netlist (run closure-1) |
 | router memory | the router's memory grows with the share of a pass done, not with threads | pinned at 10 threads | 45.7 GB at 10 threads against 47.7 GB at 13; above what a 48 GB machine leaves without swap (run closure-1) |
 
