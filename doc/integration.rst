@@ -368,9 +368,41 @@ On this placement their output buffers stand far from the pins (a port wire
 of 45.8 ps on ``s_axil_rdata[2]`` at FF), and the model session times those
 wires from the placement estimate while the flat side reads them from the
 written SPEF.
-That is the likely cause, but it was not confirmed, and it stays open until
-the check runs on a routed database, where both sides read one extracted
-SPEF.
+That was the likely cause while both sides read estimated wires.
+
+The check was run again on the routed database of run closure-1 (two
+router passes, 3,878 router violations left, wires extracted by OpenRCX on
+both sides), and it fails at every corner on the outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - largest setup difference (ps)
+     - largest hold difference (ps)
+     - result
+   * - SS
+     - -23.3 (``irq`` and ``s_axil`` outputs)
+     - +21.1 (``irq`` output)
+     - fail, 8 groups over 10 ps
+   * - TT
+     - -16.4 (``s_axil`` outputs)
+     - +16.2 (``irq`` output)
+     - fail, 4 groups
+   * - FF
+     - -12.3 (``irq`` and ``s_axil`` outputs)
+     - +11.8 (``irq`` output)
+     - fail, 4 groups
+
+On routed wires the abstract reads the outputs' setup worse and their hold
+better than flat timing, so it hides up to 21 ps of hold at the top.
+Both sides read extracted wires here, so the placement estimate is not the
+cause; the cause has not been found.
+Until it is, the top must time the block's outputs flat, or take 25 ps
+off the abstract's output hold slack.
+The views of that run (780 ports; SPEF 205 MB at each corner, netlists of
+17.6 and 21.8 MB, LEF 124 KB, Liberty 1.0 MB at each corner) were built by
+``make views`` on ``5_2_route.odb``; no GDS exists for it.
 
 The check does not judge the reset pins and ``scan_in``, which are bounded
 only by ``set_max_delay -ignore_clock_latency``.
