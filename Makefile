@@ -4,6 +4,7 @@ NUM_CORES ?= 8
 
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/eaw/base
+LOGS := $(WORK)/logs/asap7/eaw/base
 LAYOUT := $(WORK)/plan
 PLATFORM_COPY := $(CURDIR)/build/platform/asap7
 
@@ -119,20 +120,41 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 # hold ECO on the routed database, then the fill cells
 # Sign-off's timing of the routed database gives the figures before the ECO
 # and the parasitics that it repairs on; its verdict is expected to fail on
-# hold, so only its parasitics are required here.
+# hold, so only its parasitics are required here. The repair, with its
+# global routes, and the detailed route are stages of their own.
 ECO_SIGNOFF := $(WORK)/eco_signoff
+ECO_SPEF := $(ECO_SIGNOFF)/run/parasitics/SS.spef
+ECO_REROUTE := $(WORK)/eco_reroute_pins
+ECO_ROUTE_TRIES ?= 4
 eco: $(RESULTS)/5_route.odb
-$(STAMPS)/eco: $(STAMPS)/route FORCE
-	$(call stamp,flow/eco/hold.tcl signoff/eaw.toml,route,$(RESULTS)/5_route.odb)
-$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_route_drt.odb
-	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
+$(STAMPS)/eco_signoff: $(STAMPS)/route FORCE
+	$(call stamp,signoff/eaw.toml,route,$(ECO_SPEF))
+$(ECO_SPEF): $(STAMPS)/eco_signoff $(RESULTS)/5_2_route_drt.odb
+	rm -f $@
 	mkdir -p $(ECO_SIGNOFF)
 	sed 's|^odb = .*|odb = "$(RESULTS)/5_2_route_drt.odb"|' signoff/eaw.toml >$(ECO_SIGNOFF)/eaw_routed.toml
 	-signoff run $(ECO_SIGNOFF)/eaw_routed.toml --only slack --out $(ECO_SIGNOFF)/run -j $(SIGNOFF_CORES)
-	test -s $(ECO_SIGNOFF)/run/parasitics/SS.spef
+	test -s $@
+$(STAMPS)/eco_edit: $(STAMPS)/eco_signoff FORCE
+	$(call stamp,flow/eco/hold.tcl,eco_signoff,$(RESULTS)/5_2_eco_edit.odb)
+$(RESULTS)/5_2_eco_edit.odb: $(STAMPS)/eco_edit $(ECO_SPEF)
+	rm -f $@ $(ECO_REROUTE)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
-		ECO_IN=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb \
-		ECO_SPEF=$(ECO_SIGNOFF)/run/parasitics/SS.spef
+		ECO_IN=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$@ ECO_SPEF=$(ECO_SPEF)
+# A router stop on a pin without an access point (DRT-1231) adds the pin to
+# the list whose nets are routed again, and the route runs again.
+$(STAMPS)/eco: $(STAMPS)/eco_edit FORCE
+	$(call stamp,flow/eco/route.tcl,eco_edit,$(RESULTS)/5_route.odb)
+$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
+	touch $(ECO_REROUTE)
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_2_eco_route.log | head -1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_REROUTE); then exit 1; fi; \
+	  echo "eco route: try $$try stopped on $$pin"; echo "$$pin" >>$(ECO_REROUTE); \
+	done; test -s $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # fill, final report and gds

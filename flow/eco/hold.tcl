@@ -4,7 +4,8 @@
 # environment, which gives the corners, the libraries and the router's
 # settings:
 #   make -C $FLOW_HOME DESIGN_CONFIG=... WORK_HOME=... run RUN_SCRIPT=flow/eco/hold.tcl \
-#     ECO_IN=routed.odb ECO_OUT=patched.odb ECO_SPEF=parasitics.spef [HOLD_ECO_MARGIN=5]
+#     ECO_IN=routed.odb ECO_OUT=edited.odb ECO_SPEF=parasitics.spef [HOLD_ECO_MARGIN=5]
+# ECO_OUT has the edits and their global routes; flow/eco/route.tcl routes it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set ::env(EAW_SCAN_FREE) 1
@@ -133,10 +134,6 @@ puts "eco: $added cells added, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-
+# The detailed route runs in a session of its own (flow/eco/route.tcl), so
+# that a stop in the router does not repeat the repair.
 write_db $::env(ECO_OUT)

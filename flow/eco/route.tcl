@@ -1,0 +1,54 @@
+# Detailed route of the ECO's edits (flow/eco/hold.tcl), in a session of its
+# own. Run through the flow's environment:
+#   make -C $FLOW_HOME DESIGN_CONFIG=... WORK_HOME=... run RUN_SCRIPT=flow/eco/route.tcl \
+#     ECO_IN=edited.odb ECO_OUT=routed.odb [ECO_REROUTE_PINS=file]
+#
+# On a routed database the router can stop with DRT-1231 (a pin without an
+# access point) on a net that the edits did not touch (run closure-2's ECO:
+# u_sequencer.height_last_q[11]/SE, 22 minutes into the first pass). A
+# standalone pin_access on the same edited database gave every pin an access
+# point, so the pin is blocked only while the net's own old wire is there.
+# Each pin listed in ECO_REROUTE_PINS, one a line as the router names it,
+# has its net's wire taken away and routed again; make adds the pin of each
+# such stop to the list and runs this again.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+
+set rerouted 0
+if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] && [file exists $::env(ECO_REROUTE_PINS)]} {
+  set f [open $::env(ECO_REROUTE_PINS)]
+  foreach line [split [read $f] "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set cut [string last / $line]
+    set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco route: no instance for pin $line"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco route: no net on pin $line"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+    puts "eco route: net [$net getName] of $line routed again"
+  }
+  close $f
+}
+puts "eco route: $rerouted more nets routed again"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
+write_db $::env(ECO_OUT)
