@@ -4,7 +4,7 @@
 # environment, which gives the corners, the libraries and the router's
 # settings:
 #   make -C $FLOW_HOME DESIGN_CONFIG=... WORK_HOME=... run RUN_SCRIPT=flow/eco/hold.tcl \
-#     ECO_IN=routed.odb ECO_OUT=edited.odb ECO_SPEF=parasitics.spef [HOLD_ECO_MARGIN=5]
+#     ECO_IN=routed.odb ECO_OUT=edited.odb ECO_SPEF=parasitics.spef [HOLD_ECO_MARGIN=5] [ECO_HOLD=1]
 # ECO_OUT has the edits and their global routes; flow/eco/route.tcl routes it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -50,21 +50,71 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 remove_fillers
-global_route -start_incremental
+# Hold buffers need the detailed router, whose first pass on this routed
+# database reworks the whole die: in run closure-2-eco it took 54 minutes
+# and left 3,073 violations for passes that took 43 to 70 minutes each in
+# the flow's own route. Without them (ECO_HOLD=0, the default) the ECO keeps
+# only the swaps that leave every routing shape in place, and reverts any
+# other resize of the setup repair. It also leaves out the incremental
+# global route, which takes the wires off every net of a swapped cell (41
+# nets for 14 swaps in run closure-2-eco).
+set hold_eco [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : 0}]
+if {$hold_eco} {
+  global_route -start_incremental
+}
 # Run closure-2 missed setup at SS by 12.5 ps on 5 endpoints on its routed
 # wires, so setup is repaired first, with the same margin for the rerouted
 # nets. Buffering needs the global routes of every net, which a routed
 # database read afresh does not have (RSZ-0074), so setup is repaired by
 # sizing, threshold swaps and pin swaps only.
-repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $margin -setup_margin 0 -repair_tns 100 -max_buffer_percent 5 -verbose
+repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+
+# A threshold swap keeps every shape on the routing and cut layers (the
+# masters differ only in their implant layers), so its nets keep their wires
+# and need no router.
+proc routing_shapes {master} {
+  set s [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend s [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] in {ROUTING CUT}} {
+      lappend s [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $s
+}
+
+if {!$hold_eco} {
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set old [lindex [dict get $before $name] 0]
+    if {$old ne [$inst getMaster] && [routing_shapes $old] ne [routing_shapes [$inst getMaster]]} {
+      puts "eco: [$inst getName] back from [[$inst getMaster] getName] to [$old getName]"
+      $inst swapMaster $old
+      incr reverted
+    }
+  }
+  puts "eco: $reverted resizes of the setup repair reverted"
+  report_worst_slack -max -digits 1
+} else {
+  repair_timing -hold -hold_margin $margin -setup_margin 0 -repair_tns 100 -max_buffer_percent 5 -verbose
+}
 
 # endpoints left by the repair
 # The repair leaves some scan hops driven straight from a flop's output
 # (RSZ-0066), so a delay cell goes in front of each pin still below zero
 # whose setup slack covers it.
 set patched 0
-foreach round {1 2 3} {
+foreach round [expr {$hold_eco ? {1 2 3} : {}}] {
   set pins [dict create]
   foreach corner $::env(CORNERS) {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
@@ -106,9 +156,15 @@ foreach inst $locked {
 # routed again from new guides.
 set touched [dict create]
 set added 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] eq [$inst getLocation] &&
+      [routing_shapes [lindex [dict get $before $name] 0]] eq [routing_shapes [$inst getMaster]]} {
+    incr swapped
     continue
   }
   if {![dict exists $before $name]} {
@@ -127,12 +183,17 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added, [dict size $touched] nets to route again"
+puts "eco: $added cells added, $swapped threshold swaps, [dict size $touched] nets to route again"
 # On a routed database the global router counts the detailed wires against
 # its capacity and reports congestion (GRT-0116) for a few rerouted nets, so
 # the guides are kept and the detailed router resolves them.
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+if {$hold_eco} {
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+}
+
+hold_summary after
+report_worst_slack -max -digits 1
 
 # The detailed route runs in a session of its own (flow/eco/route.tcl), so
 # that a stop in the router does not repeat the repair.

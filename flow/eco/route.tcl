@@ -45,10 +45,21 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] && [file exists $::env(ECO_R
 }
 puts "eco route: $rerouted more nets routed again"
 
+# nets without a wire: those of the edits and those listed above
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
+  }
+}
+puts "eco route: $open_nets nets without a wire"
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+if {$open_nets > 0} {
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 write_db $::env(ECO_OUT)
