@@ -138,7 +138,7 @@ $(ECO_SPEF): $(STAMPS)/eco_signoff $(RESULTS)/5_2_route_drt.odb
 $(STAMPS)/eco_edit: $(STAMPS)/eco_signoff FORCE
 	$(call stamp,flow/eco/hold.tcl,eco_signoff,$(RESULTS)/5_2_eco_edit.odb)
 $(RESULTS)/5_2_eco_edit.odb: $(STAMPS)/eco_edit $(ECO_SPEF)
-	rm -f $@ $(ECO_REROUTE)
+	rm -f $@ $@.swaps $(ECO_REROUTE)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
 		ECO_IN=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$@ ECO_SPEF=$(ECO_SPEF)
 # A router stop on a pin without an access point (DRT-1231) adds the pin to
@@ -150,7 +150,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
 	touch $(ECO_REROUTE)
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
-	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) && break; \
+	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) && break; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_2_eco_route.log | head -1); \
 	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_REROUTE); then exit 1; fi; \
 	  echo "eco route: try $$try stopped on $$pin"; echo "$$pin" >>$(ECO_REROUTE); \
@@ -171,12 +171,16 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
 # frame time) come from the sign-off run, and SIGNOFF_ARGS=--record keeps
 # its figures
 SIGNOFF_ARGS ?=
+# The own checks and the views (3 threads) run beside the sign-off run, each
+# into its log, shown whole at the end.
 signoff: final
-	status=0; \
+	status=0; mkdir -p build; \
+	scripts/own_checks.sh $(RESULTS)/6_final.odb build/own_checks >build/own_checks.log 2>&1 & own=$$!; \
+	{ $(MAKE) --no-print-directory views && scripts/views/boundary_check.sh $(VIEWS_OUT); } >build/views.log 2>&1 & views=$$!; \
 	signoff run signoff/eaw.toml --out build/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	scripts/own_checks.sh $(RESULTS)/6_final.odb build/own_checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	scripts/views/boundary_check.sh $(VIEWS_OUT) || status=1; \
+	wait $$own || { status=1; echo "signoff: own checks failed"; }; \
+	wait $$views || { status=1; echo "signoff: views or boundary check failed"; }; \
+	cat build/own_checks.log build/views.log; \
 	exit $$status
 
 early: place

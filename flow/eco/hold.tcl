@@ -55,13 +55,13 @@ remove_fillers
 # and left 3,073 violations for passes that took 43 to 70 minutes each in
 # the flow's own route. Without them (ECO_HOLD=0, the default) the ECO keeps
 # only the swaps that leave every routing shape in place, and reverts any
-# other resize of the setup repair. It also leaves out the incremental
-# global route, which takes the wires off every net of a swapped cell (41
-# nets for 14 swaps in run closure-2-eco).
+# other resize of the setup repair. It also leaves out the end of the
+# incremental global route, which takes the wires off every net of a
+# swapped cell (41 nets for 14 swaps in run closure-2-eco). Its start stays:
+# without it the global router's callback on each swap crashes (signal 11
+# in grt::GlobalRouter::addDirtyNet).
 set hold_eco [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : 0}]
-if {$hold_eco} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 # Run closure-2 missed setup at SS by 12.5 ps on 5 endpoints on its routed
 # wires, so setup is repaired first, with the same margin for the rerouted
 # nets. Buffering needs the global routes of every net, which a routed
@@ -197,4 +197,19 @@ report_worst_slack -max -digits 1
 
 # The detailed route runs in a session of its own (flow/eco/route.tcl), so
 # that a stop in the router does not repeat the repair.
+# Without hold buffers the repair's swaps are also listed, one instance and
+# its new master a line: the repair takes the wires off each swapped cell's
+# nets (41 nets for 14 swaps in run closure-2-eco, though a swap by odb
+# alone keeps them), so flow/eco/route.tcl makes the same swaps on the
+# routed database instead.
+set swaps [open $::env(ECO_OUT).swaps w]
+if {!$hold_eco} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+      puts $swaps "$name [[$inst getMaster] getName]"
+    }
+  }
+}
+close $swaps
 write_db $::env(ECO_OUT)

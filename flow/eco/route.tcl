@@ -1,7 +1,7 @@
 # Detailed route of the ECO's edits (flow/eco/hold.tcl), in a session of its
 # own. Run through the flow's environment:
 #   make -C $FLOW_HOME DESIGN_CONFIG=... WORK_HOME=... run RUN_SCRIPT=flow/eco/route.tcl \
-#     ECO_IN=edited.odb ECO_OUT=routed.odb [ECO_REROUTE_PINS=file]
+#     ECO_IN=edited.odb ECO_BASE=routed.odb ECO_OUT=patched.odb [ECO_REROUTE_PINS=file]
 #
 # On a routed database the router can stop with DRT-1231 (a pin without an
 # access point) on a net that the edits did not touch (run closure-2's ECO:
@@ -13,8 +13,33 @@
 # such stop to the list and runs this again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-read_db $::env(ECO_IN)
-set block [ord::get_db_block]
+# Threshold swaps alone (flow/eco/hold.tcl without hold buffers) are made
+# here on the routed database ECO_BASE, whose wires they keep.
+set swap_file $::env(ECO_IN).swaps
+if {[file exists $swap_file] && [file size $swap_file] > 0} {
+  read_db $::env(ECO_BASE)
+  set block [ord::get_db_block]
+  set f [open $swap_file]
+  set count 0
+  foreach line [split [read $f] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set cut [string last " " $line]
+    set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+    set master [[ord::get_db] findMaster [string range $line [expr {$cut + 1}] end]]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco route: cannot swap $line"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $f
+  puts "eco route: $count threshold swaps on $::env(ECO_BASE)"
+} else {
+  read_db $::env(ECO_IN)
+  set block [ord::get_db_block]
+}
 
 set rerouted 0
 if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] && [file exists $::env(ECO_REROUTE_PINS)]} {
