@@ -136,8 +136,8 @@ No signal crosses between ``fab_clk`` and the other clocks.
 
 The block's insertion delay, from each clock pin to the register that its
 port budgets count from, is folded into the hand-off constraints.
-On the routed database of run closure-1 it was (early and late, mode
-``func``, extracted wires, run views-abstract):
+On the final database it was (early and late, mode ``func``, extracted
+wires, run signoff-closure-2):
 
 .. list-table::
    :header-rows: 1
@@ -147,17 +147,17 @@ On the routed database of run closure-1 it was (early and late, mode
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 328.8, 380.9
-     - 267.8, 306.1
-     - 233.2, 271.8
+     - 330.8, 382.0
+     - 268.9, 310.9
+     - 237.2, 275.5
    * - ``axil_clk``
-     - 285.8, 332.3
-     - 221.2, 255.9
-     - 187.2, 215.9
+     - 297.4, 345.2
+     - 228.2, 263.6
+     - 191.8, 219.9
    * - ``fab_clk``
-     - 91.1, 106.8
-     - 76.3, 89.0
-     - 68.7, 79.9
+     - 92.6, 108.3
+     - 77.6, 90.5
+     - 70.0, 81.3
 
 The abstract also gives the spread of the insertion over every register of
 a clock as the clock pin's ``min_clock_tree_path`` and
@@ -279,15 +279,13 @@ The M8 straps below them run east to west at the same width and pitch.
 The top joins its grid or its bumps to the M9 straps.
 The block's signals stop at M7, so M8 and M9 carry supply alone.
 
-The block's own static drop is 1.37% on ``VDD`` (9.62 mV) and 1.35% on
-``VSS`` (9.45 mV) at 88.0 mW of workload power at the typical corner
+The block's own static drop is 1.62% on ``VDD`` (11.3 mV) and 1.40% on
+``VSS`` (9.81 mV) at 89.36 mW of workload power at the typical corner
 (0.70 V), with every macro clocked and each rail held at its M9 pins, as
-sign-off measured it on run full-flat's final database.
-Drops of the levels add, so the top's grid and bumps may drop at most 1.63%
-(11.4 mV) on ``VDD`` and 1.65% (11.6 mV) on ``VSS`` up to the block's M9
+sign-off measured it on the final database (run signoff-closure-2).
+Drops of the levels add, so the top's grid and bumps may drop at most 1.38%
+(9.7 mV) on ``VDD`` and 1.60% (11.2 mV) on ``VSS`` up to the block's M9
 pins to keep the 3% per rail.
-That database has the outline of before RTL freeze, so the drop must be
-measured again on the final database.
 
 Timing abstract
 ---------------
@@ -337,9 +335,8 @@ The two sides must agree within 10 ps.
 Agreement with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the routed database of run closure-1 (``5_2_route.odb``, two router
-passes, 3,878 router violations left, wires extracted by OpenRCX) the check
-passes at every corner (run views-abstract).
+On the final database (run signoff-closure-2, wires extracted by OpenRCX)
+the check passes at every corner.
 A positive difference means that the abstract reads the slack better than
 flat timing.
 
@@ -351,23 +348,25 @@ flat timing.
      - outputs, setup and hold (ps)
      - result
    * - SS
-     - +8.9 (``pt_s``), -4.6 (``m_axis``)
-     - +1.1 (``pt_n``), -1.4 (``pt_n``)
-     - pass, largest 8.9 ps
+     - +5.6 (``pt_s``), -4.4 (``m_axis``)
+     - +0.8 (``pt_n``), -2.0 (``pt_n``)
+     - pass, largest 5.6 ps
    * - TT
-     - +3.6 (``pt_s``), -2.9 (``pt_s``)
-     - +1.0 (``pt_n``), -1.3 (``pt_n``)
-     - pass, largest 3.6 ps
+     - +3.5 (``pt_s``), -2.8 (``m_axis``)
+     - +0.8 (``pt_n``), -2.1 (``pt_n``)
+     - pass, largest 3.5 ps
    * - FF
-     - +2.0 (``pt_s``), -1.9 (``pt_s``)
-     - +0.5 (``irq``), -1.5 (``pt_n``)
-     - pass, largest 2.0 ps
+     - +2.1 (``pt_s``), -1.6 (``m_axis``)
+     - +0.8 (``pt_n``), -2.5 (``pt_n``)
+     - pass, largest 2.5 ps
 
-The outputs agree within 1.5 ps.
+The outputs agree within 2.5 ps.
 The inputs' values were taken with an ideal edge at the port, while flat
 timing sees the slew of the outside driver, so their setup reads better
 and their hold worse through the abstract.
-The ``pt_s`` inputs at SS come closest to the margin, with 1.1 ps left.
+On run closure-1's routed database (run views-abstract) the largest
+differences were 8.9, 3.6 and 2.0 ps, with the ``pt_s`` inputs at SS 1.1 ps
+inside the margin.
 
 The views written with the loads (run views-closure-1) read the outputs'
 setup up to 23.3 ps worse and their hold up to 21.1 ps better than flat
