@@ -120,10 +120,14 @@ margin.
 Not done
 --------
 
-The clock-slew pin was traced only as far as its leaf net: on
+The clock-slew pin was traced to its leaf net: on
 ``clknet_leaf_43_u_fwd_l23.gclk`` (``BUFx24_ASAP7_75t_SL``) the other sinks
-see 30 to 33 ps and this one 90 ps with sign-off's TT parasitics, so the
-wire to this flop is long; the route was not measured.
+see 30 to 33 ps and this one 90 ps with sign-off's TT parasitics.
+The tree hung this flop, placed at (67.2, 169.6) um, on a leaf whose buffer
+and eight other sinks lie at (141 to 153, 114 to 123) um, about 120 um
+away.
+Moving its clock pin to a nearer leaf of the same gated clock needs the
+router, so it waits for the ECO with hold buffers.
 The pending row ``eaw:clocks`` was added after the run.
 The hold misses stand until the ECO's hold buffers are routed (record
 Closure run 2: the ECO on the routed database).

@@ -30,9 +30,9 @@ clocks failed, and slack is open.
   (+12.5 ps).
 - One register clock pin of 23,841 has 86.6 ps of slew at TT against the
   60 ps limit (`u_fwd_l23.u_horizontal.u_step.u_ratio.partial_2_q[2]`).
-  The other sinks of its leaf net see 30 to 33 ps, so the wire to this one
-  flop is long; its route has not been measured yet. This check was not
-  on the pending list, so the verdict is FAIL rather than OPEN.
+  The clock tree hung this flop on a leaf whose buffer and other sinks lie
+  about 120 um away, where they see 30 to 33 ps. This check was not on the
+  pending list, so the verdict is FAIL rather than OPEN.
 
 Setup is met in both modes at SS, TT and FF (+8.6 ps at SS after the ECO's
 threshold swaps).
@@ -60,7 +60,7 @@ run, and the run table gives the run's commit):
 | ECO route | the router stopped on a pin without an access point (DRT-1231) on a net that the ECO had not touched, in the repair's own session | the route runs in a session of its own, which computes pin access for the whole design, and a pin that stops it has its net routed again | no stop, but the first pass reworks the whole die: 3,073 violations after 54 minutes at 45.9 GB (run closure-2-eco) |
 | rtl check | synthesis widened register arrays into one memory word and merged equal registers, so 2,090 to 3,707 RTL registers had no partner | arrays mapped one word an element and read registers kept before synthesis | the check passes on the final netlist (run signoff-closure-2) |
 | clock-gate enable slew | no design repair between placement and global route | the repair at global route fixes it | sign-off's electrical check passes, worst slew 292.5 ps of 320 at SS (run signoff-closure-2) |
-| clock-pin slew | tree leaves not limited | 70 ps limit on the tree at the slow corner | 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps in run signoff-closure-2, at the end of a long branch of its leaf net (the net's other sinks 30 to 33 ps), not yet fixed |
+| clock-pin slew | tree leaves not limited | 70 ps limit on the tree at the slow corner | 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps in run signoff-closure-2, a flop hung on a leaf about 120 um away (the leaf's other sinks 30 to 33 ps), not yet fixed |
 | router violations | end-of-line keep-out between the access wires of one cell's pins on M2 | placement padding tried, with no effect | run closure-2 reached zero violations at the router's own end in its eighth pass (37,015, 4,524, 2,769 and 85 after the first four) in 198 minutes, with no antenna violation; routing, DRC and LVS pass on its final database (run signoff-closure-2) |
 | router memory | the router's memory grows with the share of a pass done, not with threads | pinned at 10 threads | 45.8 GB as the router counts it and 46.9 GB resident in run closure-2; above what a 48 GB machine leaves without swap |
 | route longer than a session | the router keeps its work in memory until its end, so a stop loses every pass | the router writes its database after each pass, and `make route` goes on from the newest one under the same stamp | tried on the flow's small gcd design (63 violations in the snapshot, none after the continued route); not yet used on this design, nor in the ECO's route |
@@ -184,6 +184,6 @@ misses that the requirements let stand, and run signoff-closure-2 still
 misses hold at FF by 9.3 ps and one clock pin's slew at TT.
 The hold fix (29 hold buffers on sign-off's parasitics) is known but its
 detailed route has not been run to its end, so the miss does not yet rest
-on three attempts, and the clock-pin miss is traced only to a long branch of its leaf net.
+on three attempts, and the clock-pin fix (the flop's clock pin on a nearer leaf) also needs the router.
 No tag is set, and `signoff run signoff/eaw.toml --release` was not run,
 since items are open.
