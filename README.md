@@ -158,9 +158,10 @@ the hold buffers are kept, peaked at 45.9 GB in its first pass.
 `make signoff` therefore needs a machine of 48 GB with at least 8 GB of
 swap, or 56 GB of memory; the runs here had a 64 GB swap file beside 47 GB
 and used up to 5.8 GB of it.
-From a clean checkout it is estimated at about 8 hours on 15 cores from the stage times (not measured in one run): the detailed
-route alone took 211 minutes in run closure-2, and the sign-off run with
-the views beside it 53 minutes in run signoff-closure-2.
+From a clean checkout it takes an estimated 8 hours on 15 cores, summed
+from the stage times and not measured in one run: the detailed route alone
+took 211 minutes in run closure-2, and the sign-off run with the views
+beside it 53 minutes in run signoff-closure-2.
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
