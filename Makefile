@@ -126,6 +126,10 @@ ECO_SIGNOFF := $(WORK)/eco_signoff
 ECO_SPEF := $(ECO_SIGNOFF)/run/parasitics/SS.spef
 ECO_REROUTE := $(WORK)/eco_reroute_pins
 ECO_ROUTE_TRIES ?= 4
+# From the ECO on, the flow also loads the kit's RVT cells, which the ECO
+# swaps in for hold (flow/eco/hold.tcl); the stages before it keep LVT and
+# SLVT alone (flow/config.mk), so their stamps stay as they are.
+LATE_VT := ASAP7_USE_VT="LVT SLVT RVT"
 eco: $(RESULTS)/5_route.odb
 $(STAMPS)/eco_signoff: $(STAMPS)/route FORCE
 	$(call stamp,signoff/eaw.toml,route,$(ECO_SPEF))
@@ -139,7 +143,7 @@ $(STAMPS)/eco_edit: $(STAMPS)/eco_signoff FORCE
 	$(call stamp,flow/eco/hold.tcl,eco_signoff,$(RESULTS)/5_2_eco_edit.odb)
 $(RESULTS)/5_2_eco_edit.odb: $(STAMPS)/eco_edit $(ECO_SPEF)
 	rm -f $@ $@.swaps $(ECO_REROUTE)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
+	$(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
 		ECO_IN=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$@ ECO_SPEF=$(ECO_SPEF)
 # A router stop on a pin without an access point (DRT-1231) adds the pin to
 # the list whose nets are routed again, and the route runs again.
@@ -149,22 +153,22 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
 	touch $(ECO_REROUTE)
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+	  $(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) && break; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_2_eco_route.log | head -1); \
 	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_REROUTE); then exit 1; fi; \
 	  echo "eco route: try $$try stopped on $$pin"; echo "$$pin" >>$(ECO_REROUTE); \
 	done; test -s $(RESULTS)/5_2_route.odb
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(LATE_VT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # fill, final report and gds
 final: $(RESULTS)/6_final.gds
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	$(call stamp,,eco,$(RESULTS)/6_final.gds)
 $(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
-	$(ORFS) clean_finish
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS) $(LATE_VT) clean_finish
+	$(ORFS) $(LATE_VT) do-finish
+	$(ORFS) $(LATE_VT) do-gds
 
 # the whole sign-off run, the project's own checks, and the hand-off views of
 # the final database with their boundary check; the bench figures (latency,
@@ -230,7 +234,7 @@ views:
 	VIEWS_ODB=$(views_odb) VIEWS_OUT=$(views_out) openroad -no_init -no_splash -exit scripts/views/abstract.tcl
 	for corner in $(VIEWS_CORNERS); do \
 	  for mode in func shift; do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views/corner.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$mode \
+	    $(ORFS) $(LATE_VT) run RUN_SCRIPT=$(CURDIR)/scripts/views/corner.tcl RUN_LOG_NAME_STEM=views_$${corner}_$$mode \
 	      VIEWS_ODB=$(views_odb) VIEWS_OUT=$(views_out) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode || exit 1; \
 	  done; \
 	done

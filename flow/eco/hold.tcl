@@ -12,6 +12,14 @@ set ::env(EAW_SCAN_FREE) 1
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
+# The RVT cells for hold (below): their abstracts join the database and the
+# flow's environment gives their timing (ASAP7_USE_VT with RVT, from make).
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+if {![llength [get_lib_cells -quiet */BUFx2_ASAP7_75t_R]]} {
+  error "eco: no RVT timing; run with ASAP7_USE_VT listing RVT"
+}
 read_sdc $::env(EAW_ROOT)/constraints/eaw_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -89,6 +97,99 @@ proc routing_shapes {master} {
   return $s
 }
 
+# Hold by threshold swaps
+# The last hold misses of run signoff-closure-2 (-9.3 ps at FF on 10
+# address and write-enable inputs of two macros) lie on paths with about
+# 600 ps of setup slack at SS, behind a macro clock that arrives 93 ps after
+# the launching registers' clock. The kit's RVT cells have the same routing
+# shapes as their LVT and SLVT twins (0 of 212 pairs differ) and are slower,
+# so a cell of such a path moved to RVT delays the data with every wire left
+# in place. A cell is moved only when the setup slack through it at the
+# slow corner is at least HOLD_SWAP_SETUP_GUARD (100 ps), since RVT at SS
+# is about 40% slower; the combinational cells of a path go first and its
+# launching register only when they are not enough.
+proc rvt_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${stem}R]
+  if {$twin eq "NULL" || [routing_shapes $master] ne [routing_shapes $twin]} {
+    return NULL
+  }
+  return $twin
+}
+proc hold_by_threshold {margin} {
+  set guard [expr {[info exists ::env(HOLD_SWAP_SETUP_GUARD)] ? $::env(HOLD_SWAP_SETUP_GUARD) : 100}]
+  set swaps 0
+  foreach tier {combinational register} {
+    for {set round 1} {$round <= 6} {incr round} {
+      # The paths' output pins are listed first: a path found before a
+      # swap is stale after it (reading its points then crashed).
+      set outputs {}
+      foreach corner $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+          set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+          set start [expr {[llength $start_cell] ? [get_full_name $start_cell] : ""}]
+          foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+              lappend outputs [list [get_full_name $pin] $start]
+            }
+          }
+        }
+      }
+      set changed 0
+      foreach output [lsort -unique $outputs] {
+        lassign $output pin_name start
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} {
+          puts "eco: no pin $pin_name"
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ($tier eq "register") != ([get_full_name $cell] eq $start)} {
+          continue
+        }
+        set twin [rvt_twin [$inst getMaster]]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "INF" || $setup < $guard} {
+          continue
+        }
+        # A register also keeps its own setup check's slack.
+        set tight 0
+        if {$tier eq "register"} {
+          foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set slack [get_property $input slack_max]
+            if {$slack ne "INF" && $slack < $guard} {
+              set tight 1
+            }
+          }
+        }
+        if {$tight} {
+          continue
+        }
+        puts [format "eco: %s %s to %s for hold (setup %.1f ps through it)" \
+                [$inst getName] [[$inst getMaster] getName] [$twin getName] $setup]
+        replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+        incr changed
+        incr swaps
+      }
+      if {!$changed} {
+        break
+      }
+    }
+  }
+  puts "eco: $swaps threshold swaps to RVT for hold"
+  hold_summary "after RVT swaps"
+  report_worst_slack -max -digits 1
+}
+
 if {!$hold_eco} {
   set reverted 0
   foreach inst [$block getInsts] {
@@ -105,6 +206,7 @@ if {!$hold_eco} {
   }
   puts "eco: $reverted resizes of the setup repair reverted"
   report_worst_slack -max -digits 1
+  hold_by_threshold $margin
 } else {
   repair_timing -hold -hold_margin $margin -setup_margin 0 -repair_tns 100 -max_buffer_percent 5 -verbose
 }
@@ -194,6 +296,82 @@ if {$hold_eco} {
 
 hold_summary after
 report_worst_slack -max -digits 1
+
+# Clock pins far from their leaf
+# In run signoff-closure-2 one register clock pin saw 86.6 ps of slew at TT
+# (limit 60): the tree hung u_fwd_l23's partial_2_q[2], at (67.2, 169.6) um,
+# on a leaf whose buffer and other sinks lie about 120 um away. Each register
+# clock pin more than CLOCK_SINK_MAX_UM (50 um, Manhattan) from its leaf
+# buffer moves to the nearest leaf of the same gated clock (the leaves that
+# the tree named clknet_leaf_<n>_<clock>), when that leaf's buffer is at
+# most half as far; clock gates keep their leaf. The moves are listed, one
+# pin and its new net a line, and flow/eco/route.tcl makes them and routes
+# the two nets of each again.
+set sink_limit [expr {([info exists ::env(CLOCK_SINK_MAX_UM)] ? $::env(CLOCK_SINK_MAX_UM) : 50) * [$block getDbUnitsPerMicron]}]
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# A clock gate stays where the tree put it: moving it would move the
+# arrival at every register behind it.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> clock] && [leaf_driver $net] ne "NULL"} {
+    dict lappend leaves $clock $net
+  }
+}
+set moves [open $::env(ECO_OUT).moves w]
+set moved 0
+dict for {clock nets} $leaves {
+  foreach net $nets {
+    lassign [[leaf_driver $net] getAvgXY] found dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential] ||
+          [drives_clock [$iterm getInst]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$far <= $sink_limit} {
+        continue
+      }
+      set best NULL
+      set nearest $far
+      foreach other $nets {
+        lassign [[leaf_driver $other] getAvgXY] found ox oy
+        set d [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$d < $nearest} {
+          set best $other
+          set nearest $d
+        }
+      }
+      if {$best eq "NULL" || 2 * $nearest > $far} {
+        puts "eco: clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {$far / [$block getDbUnitsPerMicron]}] um from its leaf, no nearer leaf"
+        continue
+      }
+      puts [format "eco: clock pin %s/%s from %s (%.1f um) to %s (%.1f um)" \
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+              [expr {double($far) / [$block getDbUnitsPerMicron]}] [$best getName] \
+              [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
+      puts $moves "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]"
+      incr moved
+    }
+  }
+}
+close $moves
+puts "eco: $moved clock pins to move"
 
 # The detailed route runs in a session of its own (flow/eco/route.tcl), so
 # that a stop in the router does not repeat the repair.

@@ -19,6 +19,10 @@ set swap_file $::env(ECO_IN).swaps
 if {[file exists $swap_file] && [file size $swap_file] > 0} {
   read_db $::env(ECO_BASE)
   set block [ord::get_db_block]
+  # the RVT cells of the hold swaps
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+    read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  }
   set f [open $swap_file]
   set count 0
   foreach line [split [read $f] "\n"] {
@@ -39,6 +43,47 @@ if {[file exists $swap_file] && [file size $swap_file] > 0} {
 } else {
   read_db $::env(ECO_IN)
   set block [ord::get_db_block]
+}
+
+# Clock pins moved to a nearer leaf of their gated clock (flow/eco/hold.tcl
+# lists them): both nets of each move lose their wires and get new guides
+# from the incremental global route, whose start comes after the swaps
+# above so that it does not reroute their nets.
+set move_file $::env(ECO_IN).moves
+set moves {}
+if {[file exists $move_file]} {
+  set f [open $move_file]
+  foreach line [split [read $f] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend moves [split [string trim $line] " "]
+    }
+  }
+  close $f
+}
+if {[llength $moves]} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    set new [$block findNet $net_name]
+    if {$inst eq "NULL" || $new eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "eco route: cannot move $inst_name/$pin_name to $net_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $new
+    foreach net [list $old $new] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco route: clock pin $inst_name/$pin_name from [$old getName] to $net_name"
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_moves.rpt
 }
 
 set rerouted 0
@@ -73,7 +118,7 @@ puts "eco route: $rerouted more nets routed again"
 # nets without a wire: those of the edits and those listed above
 set open_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" &&
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
       [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr open_nets
   }

@@ -9,7 +9,10 @@ corners=("$@")
 ((${#corners[@]})) || corners=(SS TT FF)
 
 orfs=(make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" DESIGN_CONFIG="$root/flow/config.mk"
-  WORK_HOME="${WORK_HOME:-$root/build/flow}" NUM_CORES="${NUM_CORES:-3}")
+  WORK_HOME="${WORK_HOME:-$root/build/flow}" NUM_CORES="${NUM_CORES:-3}"
+  ASAP7_USE_VT="LVT SLVT RVT")
+# (the final database holds the RVT cells of the ECO's hold swaps, as in the
+# Makefile's stages from the ECO on)
 
 for view in eaw.v spef sdc lib; do
   if [[ ! -e $views/$view ]]; then
