@@ -46,12 +46,18 @@ if {[file exists $swap_file] && [file size $swap_file] > 0} {
 }
 
 # Clock pins moved to a nearer leaf of their gated clock (flow/eco/hold.tcl
-# lists them): both nets of each move lose their wires and get new guides
-# from the incremental global route, whose start comes after the swaps
-# above so that it does not reroute their nets.
+# lists them), with ECO_CLOCK_MOVES=1: both nets of each move lose their
+# wires and get new guides from the incremental global route, whose start
+# comes after the swaps above so that it does not reroute their nets.
+# The moves are off by default: with the two moves of run eco-rvt (4 nets
+# to route, every other net keeping its wire) the router's first pass,
+# which skips the nets that keep their wires, found 1,026 violations by 30%
+# of the die and 1,761 by 60%, and stopped 29 minutes in on DRT-1231 at
+# u_sequencer.height_last_q[11]/SE, the pin of run closure-2-eco's first
+# try, whose net it had not been asked to route.
 set move_file $::env(ECO_IN).moves
 set moves {}
-if {[file exists $move_file]} {
+if {[info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES) && [file exists $move_file]} {
   set f [open $move_file]
   foreach line [split [read $f] "\n"] {
     if {[string trim $line] ne ""} {
