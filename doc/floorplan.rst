@@ -472,6 +472,29 @@ is low in functional mode.
 ``SDFH`` has only an inverted output, so data is inverted at every stage of
 a chain.
 
+Threshold flavors
+-----------------
+
+Synthesis maps to LVT alone, and timing repair swaps in SLVT only where a
+path needs it (the requirements cap SLVT at 25% of the cells).
+The ECO on the routed database (``flow/eco/hold.tcl``) uses two swaps that
+keep every wire, since the kit's LVT, SLVT and RVT twins of a cell have the
+same shapes on every routing and cut layer (0 of 212 pairs differ) and
+differ only in their implant layers:
+
+- LVT to SLVT on the worst setup paths (14 swaps on run closure-2's routed
+  database);
+- LVT or SLVT to RVT on hold paths that have at least 100 ps of setup slack
+  at SS through the cell, the combinational cells first and the launching
+  register only when they are not enough (61 swaps in run ``eco-rvt``, most
+  of them on the address and write-enable paths into ``u_l1i_ram1`` and
+  ``u_l23_ram0``, whose macro clock arrives about 93 ps after the
+  launching registers' clock).
+
+RVT enters the flow only from the ECO on: the Makefile passes
+``ASAP7_USE_VT="LVT SLVT RVT"`` to the ECO, fill, final and view stages,
+so the stages before them, and their stamps, stay as they were.
+
 Checks
 ------
 
