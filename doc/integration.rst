@@ -52,6 +52,9 @@ the slow corner's clock-to-output.
      - the block's constraints at its boundary, for each mode and corner
      - ``scripts/views/corner.tcl``
 
+The netlists use the kit's cells in three threshold flavors: LVT, SLVT
+where a path needed the speed, and RVT in 61 cells that the ECO slowed for
+hold (run eco-rvt), so the top reads the Liberty files of all three.
 An unrouted database gives placement estimates in place of extracted
 parasitics, and views made from it serve only to try the scripts.
 The views are not committed.
@@ -282,7 +285,7 @@ The block's signals stop at M7, so M8 and M9 carry supply alone.
 The block's own static drop is 1.62% on ``VDD`` (11.3 mV) and 1.40% on
 ``VSS`` (9.81 mV) at 89.36 mW of workload power at the typical corner
 (0.70 V), with every macro clocked and each rail held at its M9 pins, as
-sign-off measured it on the final database (run signoff-closure-2).
+sign-off measured it on the final database (run signoff-eco-rvt).
 Drops of the levels add, so the top's grid and bumps may drop at most 1.38%
 (9.7 mV) on ``VDD`` and 1.60% (11.2 mV) on ``VSS`` up to the block's M9
 pins to keep the 3% per rail.
@@ -335,7 +338,7 @@ The two sides must agree within 10 ps.
 Agreement with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the final database (run signoff-closure-2, wires extracted by OpenRCX)
+On the final database (run signoff-eco-rvt, wires extracted by OpenRCX)
 the check passes at every corner.
 A positive difference means that the abstract reads the slack better than
 flat timing.

@@ -20,34 +20,28 @@ since the ECO changed only threshold flavors and fill cells are not drawn.*
 ## Status
 
 The design is **not signed off**.
-The last whole sign-off run, run signoff-closure-2 on the final database
-of run closure-2 (commit `37f6c3d`), ended `SIGNOFF FAIL`: 26 checks passed,
-clocks failed, and slack is open.
+The last whole sign-off run, run signoff-eco-rvt on the final database of
+run eco-rvt (commit `a0f7783`), ended `SIGNOFF OPEN`: 27 checks passed and
+clocks is open on one pin.
 
-- Hold misses at FF by 9.3 ps on 10 of 48,620 endpoints in both modes, all
-  from the address and write-enable flops of two line stores into their
-  macros (`u_l1i_ram1`, `u_l23_ram0`). Hold is met at SS (+21.0 ps) and TT
-  (+12.5 ps).
 - One register clock pin of 23,841 has 86.6 ps of slew at TT against the
   60 ps limit (`u_fwd_l23.u_horizontal.u_step.u_ratio.partial_2_q[2]`).
   The clock tree hung this flop on a leaf whose buffer and other sinks lie
-  about 120 um away, where they see 30 to 33 ps. This check was not on the
-  pending list, so the verdict is FAIL rather than OPEN.
+  about 120 um away, where they see 30 to 33 ps. The ECO can move the pin
+  to a leaf 3.7 um away (`ECO_CLOCK_MOVES=1`), but that needs the detailed
+  router on the routed database, whose first pass found 1,761 violations
+  by 60% of the die with only 4 nets to route (run eco-rvt), so the move
+  is off and the miss stands in `signoff/pending`.
 
-Setup is met in both modes at SS, TT and FF (+8.6 ps at SS after the ECO's
-threshold swaps).
+Setup and hold are met in both modes at SS, TT and FF: setup +8.6 ps at SS,
+hold +5.0 ps at FF in `func` and +4.2 ps in `shift`, after the ECO swapped
+61 cells on hold paths to RVT, whose layouts differ from LVT and SLVT only
+in the implant layers.
 Routing (no router violation, short or open), DRC (no marker in a rule
 that stock blocks keep), LVS, rtl (names kept through synthesis), the
 gate-level runs, electrical, IR drop (1.62%), power and the project's own
 checks (floorplan, scan shift through all 16 chains, four-state check)
 pass, and the hand-off views agree with flat timing within 5.6 ps.
-Both misses stand in `signoff/pending` with their figures.
-
-The hold ECO's buffers need the detailed router, whose first pass on the
-routed database reworks the whole die (54 minutes, 3,073 violations left,
-run closure-2-eco), so the ECO that made this database keeps only threshold
-swaps, which need no router, and the hold buffers (`ECO_HOLD=1`) wait for
-a route of their own.
 
 Closure works through these classes at their causes (each figure names its
 run, and the run table gives the run's commit):
@@ -55,12 +49,12 @@ run, and the run table gives the run's commit):
 | class | cause found | fix | effect |
 |---|---|---|---|
 | hold cells | scan hops between clock gates' subtrees share only the clock root, so the derates on both branches cost each hop about 40 ps of hold | chains ordered by clock gate within 30 um tiles | after the tree 5,373 hold cells against 12,356 stitched by location, hold met with its 10 ps margin (run closure-1); 6,371 in run closure-2, whose store writers' lane and word clock gates fell on different branches of the tree (998 more cells, two thirds of them on those hops; not yet fixed) |
-| hold on routed wires | the flow's own extraction reads hold about 40 ps worse and setup 130 ps better than sign-off on the same database; the kit's technology LEF gives the cut layers no resistance, which sign-off sets (likely cause, not isolated by a run) | the ECO (`make eco`) repairs on sign-off's parasitics of the routed database | on run closure-2 the ECO's session read sign-off's -9.3 ps exactly and 29 hold buffers repaired it to +5.0 ps, but their route did not fit the session (run closure-2-eco); hold at FF stays -9.3 ps in run signoff-closure-2 |
+| hold on routed wires | the flow's own extraction reads hold about 40 ps worse and setup 130 ps better than sign-off on the same database; the kit's technology LEF gives the cut layers no resistance, which sign-off sets (likely cause, not isolated by a run); the last misses sat behind a macro clock buffer 171 um from its leaf, 93 ps after the launching flops' clock | the ECO (`make eco`) repairs on sign-off's parasitics of the routed database, by swaps to RVT on hold paths with at least 100 ps of setup slack, which keep every wire | 29 hold buffers did not fit a route (run closure-2-eco); 61 swaps to RVT took hold at FF from -9.3 to +5.0 ps with no router (runs eco-rvt, signoff-eco-rvt) |
 | setup on routed wires | the flow's estimate at global route read +0.5 ps where sign-off read -12.5 ps at SS on the routed database | the ECO swaps cells on the worst paths from LVT to SLVT, whose layouts differ only in the implant layers, on the routed database by odb, with no router | 14 swaps, setup +8.6 ps at SS in run signoff-closure-2 |
-| ECO route | the router stopped on a pin without an access point (DRT-1231) on a net that the ECO had not touched, in the repair's own session | the route runs in a session of its own, which computes pin access for the whole design, and a pin that stops it has its net routed again | no stop, but the first pass reworks the whole die: 3,073 violations after 54 minutes at 45.9 GB (run closure-2-eco) |
+| ECO route | the router stopped on a pin without an access point (DRT-1231) on a net that the ECO had not touched, and its first pass checks the whole die even when it routes only the changed nets | the route runs in a session of its own, a pin that stops it has its net routed again, and the ECO keeps to changes that need no router | hold buffers: 3,073 violations after the first pass (54 minutes, run closure-2-eco); two clock-pin moves: 1,761 violations by 60% of the first pass and DRT-1231 on the same pin (run eco-rvt) |
 | rtl check | synthesis widened register arrays into one memory word and merged equal registers, so 2,090 to 3,707 RTL registers had no partner | arrays mapped one word an element and read registers kept before synthesis | the check passes on the final netlist (run signoff-closure-2) |
 | clock-gate enable slew | no design repair between placement and global route | the repair at global route fixes it | sign-off's electrical check passes, worst slew 292.5 ps of 320 at SS (run signoff-closure-2) |
-| clock-pin slew | tree leaves not limited | 70 ps limit on the tree at the slow corner | 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps in run signoff-closure-2, a flop hung on a leaf about 120 um away (the leaf's other sinks 30 to 33 ps), not yet fixed |
+| clock-pin slew | tree leaves not limited; then one flop hung on a leaf about 120 um away | 70 ps limit on the tree at the slow corner; the ECO moves a register clock pin more than 50 um from its leaf to the nearest leaf of the same gated clock | 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps since (the leaf's other sinks 30 to 33 ps); the move's route did not reach its end (run eco-rvt), open |
 | router violations | end-of-line keep-out between the access wires of one cell's pins on M2 | placement padding tried, with no effect | run closure-2 reached zero violations at the router's own end in its eighth pass (37,015, 4,524, 2,769 and 85 after the first four) in 198 minutes, with no antenna violation; routing, DRC and LVS pass on its final database (run signoff-closure-2) |
 | router memory | the router's memory grows with the share of a pass done, not with threads | pinned at 10 threads | 45.8 GB as the router counts it and 46.9 GB resident in run closure-2; above what a 48 GB machine leaves without swap |
 | route longer than a session | the router keeps its work in memory until its end, so a stop loses every pass | the router writes its database after each pass, and `make route` goes on from the newest one under the same stamp | tried on the flow's small gcd design (63 violations in the snapshot, none after the continued route); not yet used on this design, nor in the ECO's route |
@@ -100,28 +94,28 @@ gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz at SS, 0.63 V, 100 C | setup met in `func` and `shift` at SS, TT and FF: WNS +8.6 ps at SS (`u_stream_out.room` to `u_l1f.g_reader[4].load_q[2]`), +233.5 ps at TT, +307.5 ps at FF, TNS 0 | signoff-closure-2 |
-| AXI4-Lite, fabric clocks | 530 MHz, 1.0 GHz | met within the setup figures above (sign-off reports the worst over the clocks); after the tree WNS +496.7 ps and +206.2 ps in run full-flat | signoff-closure-2, full-flat |
-| hold | met at every corner | +21.0 ps at SS and +12.5 ps at TT; **-9.3 ps at FF** on 10 of 48,620 endpoints in both modes (worst `u_l1i.m1_addr[6]` into `u_l1i_ram1`), open | signoff-closure-2 |
-| routing | no overflow, DRC clean | global route without overflow (21.23% of the tracks); detailed routing to the router's own end, 0 violations, 0 shorts, 0 opens, 0 antenna violations; 806,419 um of wire | closure-2, signoff-closure-2 |
-| DRC, LVS | clean (no class of error beyond a stock block's) | DRC: no marker in a rule that stock blocks keep, on 111 of 551 windows; LVS: 0 shorts, 0 opens, every port labelled, every n-well tapped | signoff-closure-2 |
-| clock tree | sign-off's clock limits | port skew within its limits (`core_clk` 41.2 ps of 47.15 at SS); **one register clock pin at 86.6 ps of slew at TT** (limit 60), open | signoff-closure-2 |
-| electrical | no slew or capacitance miss, a buffer at every port | no pin over its limit at any corner, worst slew 292.5 ps of 320 at SS, every port buffered | signoff-closure-2 |
-| testbench on RTL | all runs pass | 12 of 12 pass | signoff-closure-2 |
-| testbench on the netlists | all runs pass | 24 of 24 (synthesized and final netlists, three random starts and all ones) with the store access check in the macro model | signoff-closure-2 |
-| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes; rtl passes with register names kept through synthesis (24,349 of 24,351 next states proved, 2 on 64 random runs of 20,000 cycles) | signoff-closure-2 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 caught; survivors 28, 90 and 104 change nothing at any port or macro pin, as the verification plan shows | signoff-closure-2 |
-| frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,111) | signoff-closure-2 |
-| latency | `7 * line_period + C`, `C` at most 200 | `7 * 512 + 200` cycles (3,784) | signoff-closure-2 |
-| cells | the specification's measured 125,595 (the locked limits plan 96,000) | 126,443 synthesized with register names kept, about 119,000 as the size check counts them (buffers and ties aside; bar 144,000), 135,054 on the final database | signoff-closure-2 |
-| utilization | 54% | 53.5% on the final database (20,248 um2 of cells and 6,320 um2 of macros in a 49,650 um2 core) | signoff-closure-2 |
-| aspect ratio | about 1.6:1, long side east-west | 1.592 (281.178 x 176.58 um core, die 285.498 x 180.90 um) | signoff-closure-2 |
-| SLVT share | at most 25% of cells | 2.8% of 135,054 on the final database | signoff-closure-2 |
-| no control output unknown after reset | four-state simulation | `XPROP PASS` on the final netlist | signoff-closure-2 |
-| scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,835 flops, on the final netlist | signoff-closure-2 |
-| RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff-closure-2 |
-| static IR drop | 3% per rail | 1.62% on VDD (11.3 mV) and 1.40% on VSS (9.81 mV), static, at 89.36 mW of workload power at TT | signoff-closure-2 |
-| hand-off views | timing abstract agrees with flat timing | within 5.6 ps at SS, 3.5 ps at TT and 2.5 ps at FF against a 10 ps margin | signoff-closure-2 |
+| core clock | 1.06 GHz at SS, 0.63 V, 100 C | setup met in `func` and `shift` at SS, TT and FF: WNS +8.6 ps at SS (`u_stream_out.room` to `u_l1f.g_reader[4].load_q[2]`), +233.5 ps at TT, +307.5 ps at FF, TNS 0 | signoff-eco-rvt |
+| AXI4-Lite, fabric clocks | 530 MHz, 1.0 GHz | met within the setup figures above (sign-off reports the worst over the clocks); after the tree WNS +496.7 ps and +206.2 ps in run full-flat | signoff-eco-rvt, full-flat |
+| hold | met at every corner | +20.4 ps at SS, +13.7 ps at TT, +5.0 ps at FF in `func` and +4.2 ps in `shift` (from -9.3 ps on 10 endpoints before the ECO's swaps to RVT) | signoff-eco-rvt |
+| routing | no overflow, DRC clean | global route without overflow (21.23% of the tracks); detailed routing to the router's own end, 0 violations, 0 shorts, 0 opens, 0 antenna violations; 806,419 um of wire | closure-2, signoff-eco-rvt |
+| DRC, LVS | clean (no class of error beyond a stock block's) | DRC: no marker in a rule that stock blocks keep, on 111 of 551 windows; LVS: 0 shorts, 0 opens, every port labelled, every n-well tapped | signoff-eco-rvt |
+| clock tree | sign-off's clock limits | port skew within its limits (`core_clk` 41.2 ps of 47.15 at SS); **one register clock pin at 86.6 ps of slew at TT** (limit 60), open | signoff-eco-rvt |
+| electrical | no slew or capacitance miss, a buffer at every port | no pin over its limit at any corner, worst slew 292.5 ps of 320 at SS, every port buffered | signoff-eco-rvt |
+| testbench on RTL | all runs pass | 12 of 12 pass | signoff-eco-rvt |
+| testbench on the netlists | all runs pass | 24 of 24 (synthesized and final netlists, three random starts and all ones) with the store access check in the macro model | signoff-eco-rvt |
+| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes; rtl passes with register names kept through synthesis (24,349 of 24,351 next states proved, 2 on 64 random runs of 20,000 cycles) | signoff-eco-rvt |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 caught; survivors 28, 90 and 104 change nothing at any port or macro pin, as the verification plan shows | signoff-eco-rvt |
+| frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,111) | signoff-eco-rvt |
+| latency | `7 * line_period + C`, `C` at most 200 | `7 * 512 + 200` cycles (3,784) | signoff-eco-rvt |
+| cells | the specification's measured 125,595 (the locked limits plan 96,000) | 126,443 synthesized with register names kept, about 119,000 as the size check counts them (buffers and ties aside; bar 144,000), 135,054 on the final database | signoff-eco-rvt |
+| utilization | 54% | 53.5% on the final database (20,248 um2 of cells and 6,320 um2 of macros in a 49,650 um2 core) | signoff-eco-rvt |
+| aspect ratio | about 1.6:1, long side east-west | 1.592 (281.178 x 176.58 um core, die 285.498 x 180.90 um) | signoff-eco-rvt |
+| SLVT share | at most 25% of cells | 2.8% of 135,054 on the final database (and 61 RVT cells from the ECO) | signoff-eco-rvt |
+| no control output unknown after reset | four-state simulation | `XPROP PASS` on the final netlist | signoff-eco-rvt |
+| scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,835 flops, on the final netlist | signoff-eco-rvt |
+| RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff-eco-rvt |
+| static IR drop | 3% per rail | 1.62% on VDD (11.3 mV) and 1.40% on VSS (9.81 mV), static, at 89.36 mW of workload power at TT | signoff-eco-rvt |
+| hand-off views | timing abstract agrees with flat timing | within 5.6 ps at SS, 3.5 ps at TT and 2.5 ps at FF against a 10 ps margin | signoff-eco-rvt |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
 | CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 15.6 minutes through `.ci/run` from a clean clone with an empty HOME, at commit `c917388`; 18.0 minutes at commit `38fd97a` | ci-time, ci-closure |
 
@@ -161,7 +155,7 @@ and used up to 5.8 GB of it.
 From a clean checkout it takes an estimated 8 hours on 15 cores, summed
 from the stage times and not measured in one run: the detailed route alone
 took 211 minutes in run closure-2, and the sign-off run with the views
-beside it 53 minutes in run signoff-closure-2.
+beside it 53 minutes in runs signoff-closure-2 and signoff-eco-rvt.
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
@@ -171,7 +165,7 @@ does not apply.
 |---|---|
 | `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement with the early sign-off run and the floorplan check (`.ci/run` calls it) |
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); by default the repair keeps threshold swaps alone, which need no router, and `ECO_HOLD=1` adds hold buffers and their detailed route |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); by default the repair keeps threshold swaps alone (LVT to SLVT for setup, to RVT for hold), which need no router; `ECO_HOLD=1` adds hold buffers and `ECO_CLOCK_MOVES=1` moves far register clock pins to a nearer leaf, both with a detailed route |
 | `make views` | hand-off views of the final database under `build/views` (see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run (`SIGNOFF_ARGS=--record` keeps its figures), the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check), and the hand-off views with their boundary check |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
@@ -181,10 +175,11 @@ does not apply.
 
 Release 1.0 is not made.
 Its condition is a whole sign-off run at `SIGNOFF PASS`, or with only the
-misses that the requirements let stand, and run signoff-closure-2 still
-misses hold at FF by 9.3 ps and one clock pin's slew at TT.
-The hold fix (29 hold buffers on sign-off's parasitics) is known but its
-detailed route has not been run to its end, so the miss does not yet rest
-on three attempts, and the clock-pin fix (the flop's clock pin on a nearer leaf) also needs the router.
+misses that the requirements let stand, and run signoff-eco-rvt still
+misses one clock pin's slew at TT (86.6 ps, limit 60).
+That miss rests on two attempts, the tree's slew limit and the ECO's move
+of the pin to a nearer leaf, whose detailed route on the routed database
+did not reach its end (run eco-rvt), so it is not yet one that the
+requirements let stand.
 No tag is set, and `signoff run signoff/eaw.toml --release` was not run,
-since items are open.
+since an item is open.
