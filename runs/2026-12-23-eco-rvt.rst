@@ -46,6 +46,12 @@ Sign-off reads the RVT Liberty files already.
 The probe swapped ``place9986`` and ``_117609_`` to RVT: hold at FF on that
 endpoint went from -9.3 to +3.7 ps, setup at SS from 634.4 to 593.1 ps.
 
+The ECO's comparison of the shapes was seen to refuse a twin once:
+``tests/eco/rvt_twin.sh`` runs it on the kit's RVT abstracts and on a copy
+in which one pin rectangle of the RVT ``BUFx3`` is 7 nm wider, and reads
+``kit abstracts: BUFx3_ASAP7_75t_R; widened pin: NULL`` (``RVT TWIN
+PASS``).
+
 ``flow/eco/hold.tcl`` now swaps, after the setup repair, each LVT or SLVT
 cell on a hold path below the ECO's margin (5 ps) to RVT when the setup
 slack through it at SS is at least 100 ps, the combinational cells first
