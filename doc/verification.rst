@@ -457,3 +457,16 @@ the same logic and run in the twelve runs, which all passed.
        ``workload``).
        The added ticks cost power alone, which no check measures.
        Equivalent, but not proved.
+
+ECO twin check
+--------------
+
+The ECO on the routed database swaps a cell to another threshold flavor
+only when the twin's shapes on the routing and cut layers equal the cell's,
+so that every wire stays valid.
+``tests/eco/rvt_twin.sh`` runs that comparison from ``flow/eco/hold.tcl``
+on the kit's RVT abstracts, where ``BUFx3`` must get its RVT twin, and on a
+copy with one pin rectangle of the RVT ``BUFx3`` widened by 7 nm, where it
+must get none.
+It prints ``RVT TWIN PASS`` or ``RVT TWIN FAIL`` and exits 1 on a failure
+or a missing platform copy.

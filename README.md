@@ -132,6 +132,7 @@ Open items are listed with their figures in `signoff/pending`.
 | `tests/unit/` | unit benches of the leaf modules and units |
 | `tests/xprop/` | four-state check of a netlist in Icarus Verilog |
 | `tests/scan/` | scan shift check of a placed or routed netlist in Icarus Verilog |
+| `tests/eco/` | check that the ECO swaps a cell only to a twin with the same routing shapes |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `scripts/` | kit set-up, slot-table generator, own checks and reports |
