@@ -117,7 +117,7 @@ gives each run's commit.
 | static IR drop | 3% per rail | 1.62% on VDD (11.3 mV) and 1.40% on VSS (9.81 mV), static, at 89.36 mW of workload power at TT | signoff-eco-rvt |
 | hand-off views | timing abstract agrees with flat timing | within 5.6 ps at SS, 3.5 ps at TT and 2.5 ps at FF against a 10 ps margin | signoff-eco-rvt |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
-| CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 15.6 minutes through `.ci/run` from a clean clone with an empty HOME, at commit `c917388`; 18.0 minutes at commit `38fd97a` | ci-time, ci-closure |
+| CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 14.5 minutes through `.ci/run` from a clean clone with an empty HOME, at commit `f0b4314` (15.6 minutes at `c917388`); 18.0 minutes at commit `38fd97a` | ci-time, ci-closure |
 
 Open items are listed with their figures in `signoff/pending`.
 
