@@ -145,3 +145,8 @@ database and found 0 nets without a wire, so the router did not run;
 fill, the final report and the GDS (with the RVT cells' layouts) took 12
 minutes (``[INFO] No orphan cells in the final layout``).
 The whole sign-off run on this database is run ``signoff-eco-rvt``.
+
+A second route (probe, not committed) on the database before the RVT swaps,
+with the failing pin's move alone (2 nets to route), found 1,025
+violations by 30% of its first pass and 1,760 by 60%, and stopped on the
+same DRT-1231, so neither the RVT cells nor the second move cause them.
