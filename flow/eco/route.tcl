@@ -8,9 +8,10 @@
 # u_sequencer.height_last_q[11]/SE, 22 minutes into the first pass). A
 # standalone pin_access on the same edited database gave every pin an access
 # point, so the pin is blocked only while the net's own old wire is there.
-# Each pin listed in ECO_REROUTE_PINS, one a line as the router names it,
-# has its net's wire taken away and routed again; make adds the pin of each
-# such stop to the list and runs this again.
+# Each pin listed in ECO_REROUTE_PINS, one a line as the router names it
+# ('#' starts a comment line), has its net's wire taken away and routed
+# again; make starts the list from flow/eco/reroute_pins, adds the pin of
+# each such stop to it and runs this again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 # Threshold swaps alone (flow/eco/hold.tcl without hold buffers) are made
@@ -46,18 +47,18 @@ if {[file exists $swap_file] && [file size $swap_file] > 0} {
 }
 
 # Clock pins moved to a nearer leaf of their gated clock (flow/eco/hold.tcl
-# lists them), with ECO_CLOCK_MOVES=1: both nets of each move lose their
-# wires and get new guides from the incremental global route, whose start
-# comes after the swaps above so that it does not reroute their nets.
-# The moves are off by default: with the two moves of run eco-rvt (4 nets
-# to route, every other net keeping its wire) the router's first pass,
-# which skips the nets that keep their wires, found 1,026 violations by 30%
-# of the die and 1,761 by 60%, and stopped 29 minutes in on DRT-1231 at
+# lists them; ECO_CLOCK_MOVES=0 leaves them out): both nets of each move lose
+# their wires and get new guides from the incremental global route, whose
+# start comes after the swaps above so that it does not reroute their nets.
+# With the two moves of run eco-rvt (4 nets to route, every other net keeping
+# its wire) the router's first pass found 1,026 violations by 30% of the die
+# and 1,761 by 60%, and stopped 29 minutes in on DRT-1231 at
 # u_sequencer.height_last_q[11]/SE, the pin of run closure-2-eco's first
-# try, whose net it had not been asked to route.
+# try, whose net it had not been asked to route; that pin now stands in
+# flow/eco/reroute_pins, which make passes as ECO_REROUTE_PINS.
 set move_file $::env(ECO_IN).moves
 set moves {}
-if {[info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES) && [file exists $move_file]} {
+if {!([info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES) == 0) && [file exists $move_file]} {
   set f [open $move_file]
   foreach line [split [read $f] "\n"] {
     if {[string trim $line] ne ""} {
@@ -97,7 +98,7 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] && [file exists $::env(ECO_R
   set f [open $::env(ECO_REROUTE_PINS)]
   foreach line [split [read $f] "\n"] {
     set line [string trim $line]
-    if {$line eq ""} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
     set cut [string last / $line]
