@@ -4,6 +4,11 @@
 set -euo pipefail
 
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
+# The flow's make runs one recipe at a time. Under CI's make -j3 the
+# jobserver would reach it, and its one rule for 1_2_yosys.v and
+# 1_2_yosys.sdc would then run twice at once: two full syntheses writing
+# the same files (seen in CI's log of a clean clone at f0b4314).
+unset MAKEFLAGS MFLAGS
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 threads=${NUM_CORES:-8}
 work=$PWD/build/ci/flow
