@@ -148,10 +148,10 @@ $(RESULTS)/5_2_eco_edit.odb: $(STAMPS)/eco_edit $(ECO_SPEF)
 # A router stop on a pin without an access point (DRT-1231) adds the pin to
 # the list whose nets are routed again, and the route runs again.
 $(STAMPS)/eco: $(STAMPS)/eco_edit FORCE
-	$(call stamp,flow/eco/route.tcl flow/eco/reroute_pins,eco_edit,$(RESULTS)/5_route.odb)
+	$(call stamp,flow/eco/route.tcl,eco_edit,$(RESULTS)/5_route.odb)
 $(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
-	cp flow/eco/reroute_pins $(ECO_REROUTE)
+	rm -f $(ECO_REROUTE) && touch $(ECO_REROUTE)
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  $(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) && break; \

@@ -10,8 +10,8 @@
 # point, so the pin is blocked only while the net's own old wire is there.
 # Each pin listed in ECO_REROUTE_PINS, one a line as the router names it
 # ('#' starts a comment line), has its net's wire taken away and routed
-# again; make starts the list from flow/eco/reroute_pins, adds the pin of
-# each such stop to it and runs this again.
+# again; make adds the pin of each such stop to the list and runs this
+# again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 # Threshold swaps alone (flow/eco/hold.tcl without hold buffers) are made
@@ -54,8 +54,8 @@ if {[file exists $swap_file] && [file size $swap_file] > 0} {
 # its wire) the router's first pass found 1,026 violations by 30% of the die
 # and 1,761 by 60%, and stopped 29 minutes in on DRT-1231 at
 # u_sequencer.height_last_q[11]/SE, the pin of run closure-2-eco's first
-# try, whose net it had not been asked to route; that pin now stands in
-# flow/eco/reroute_pins, which make passes as ECO_REROUTE_PINS.
+# try, whose net it had not been asked to route. The wires held below keep
+# the router off every net but the moved ones.
 set move_file $::env(ECO_IN).moves
 set moves {}
 if {!([info exists ::env(ECO_CLOCK_MOVES)] && $::env(ECO_CLOCK_MOVES) == 0) && [file exists $move_file]} {
@@ -122,21 +122,98 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] && [file exists $::env(ECO_R
 }
 puts "eco route: $rerouted more nets routed again"
 
-# nets without a wire: those of the edits and those listed above
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
-      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
+# held wires
+# On the whole routed database the router's first three passes leave every
+# net that keeps its wire as it is, yet count about 2,700 spacing
+# violations on M1 and M2 among those wires that its own last pass had
+# cleared, and stop on DRT-1231 at pins of such nets (run eco-move:
+# three pins in 2 hours 11 minutes). Every routed net therefore lends its
+# wire to special shapes of the same geometry while the open nets are
+# routed, so the router keeps them as fixed obstacles, checks nothing
+# between two of them and routes the open nets alone. The wires go back to
+# their nets afterwards.
+proc hold_wires {block} {
+  set held {}
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set itr [odb::new_dbWirePathItr]
+  set mismatches 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set point [$shape cget -point]
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          set sbox [odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE]
+        } else {
+          set sbox [odb::dbSBox_create $swire [$box getTechLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE]
+        }
+        if {[$sbox xMin] != [$box xMin] || [$sbox yMin] != [$box yMin] ||
+            [$sbox xMax] != [$box xMax] || [$sbox yMax] != [$box yMax]} {
+          incr mismatches
+        }
+      }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire $swire
+  }
+  if {$mismatches} {
+    error "eco route: $mismatches held shapes differ from their wires"
+  }
+  puts "eco route: [expr {[llength $held] / 3}] nets hold their wires as special shapes"
+  return $held
+}
+
+proc release_wires {held} {
+  foreach {net wire swire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
   }
 }
+
+proc open_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# nets without a wire: those of the edits and those listed above
+set open_nets [open_nets $block]
 puts "eco route: $open_nets nets without a wire"
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 if {$open_nets > 0} {
+  set held [hold_wires $block]
   detailed_route {*}$route_args
+  release_wires $held
+  set open_nets [open_nets $block]
+  puts "eco route: $open_nets nets without a wire after the route"
+  if {$open_nets > 0} {
+    error "eco route: $open_nets nets left without a wire"
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 write_db $::env(ECO_OUT)
