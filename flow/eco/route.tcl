@@ -131,7 +131,9 @@ puts "eco route: $rerouted more nets routed again"
 # wire to special shapes of the same geometry while the open nets are
 # routed, so the router keeps them as fixed obstacles, checks nothing
 # between two of them and routes the open nets alone. The wires go back to
-# their nets afterwards.
+# their nets afterwards. Their global-route guides are dropped, since the
+# router rejects a special net's guide (DRT-0218) and no later stage reads
+# them.
 proc hold_wires {block} {
   set held {}
   set path [odb::new_dbWirePath]
@@ -169,6 +171,7 @@ proc hold_wires {block} {
       }
     }
     $wire detach
+    $net clearGuides
     $net setSpecial
     lappend held $net $wire $swire
   }
