@@ -15,8 +15,12 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 # Threshold swaps alone (flow/eco/hold.tcl without hold buffers) are made
-# here on the routed database ECO_BASE, whose wires they keep.
+# on the routed database ECO_BASE, whose wires they keep, after the route
+# below. A swapped cell loses its pin access, and the router, which keeps
+# the others' from the first route, stopped with signal 11 in
+# updateDbAccessPoints when swaps came first (run eco-held, first try).
 set swap_file $::env(ECO_IN).swaps
+set swaps {}
 if {[file exists $swap_file] && [file size $swap_file] > 0} {
   read_db $::env(ECO_BASE)
   set block [ord::get_db_block]
@@ -25,22 +29,12 @@ if {[file exists $swap_file] && [file size $swap_file] > 0} {
     read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
   }
   set f [open $swap_file]
-  set count 0
   foreach line [split [read $f] "\n"] {
-    if {[string trim $line] eq ""} {
-      continue
+    if {[string trim $line] ne ""} {
+      lappend swaps $line
     }
-    set cut [string last " " $line]
-    set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
-    set master [[ord::get_db] findMaster [string range $line [expr {$cut + 1}] end]]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "eco route: cannot swap $line"
-    }
-    $inst swapMaster $master
-    incr count
   }
   close $f
-  puts "eco route: $count threshold swaps on $::env(ECO_BASE)"
 } else {
   read_db $::env(ECO_IN)
   set block [ord::get_db_block]
@@ -48,8 +42,7 @@ if {[file exists $swap_file] && [file size $swap_file] > 0} {
 
 # Clock pins moved to a nearer leaf of their gated clock (flow/eco/hold.tcl
 # lists them; ECO_CLOCK_MOVES=0 leaves them out): both nets of each move lose
-# their wires and get new guides from the incremental global route, whose
-# start comes after the swaps above so that it does not reroute their nets.
+# their wires and get new guides from the incremental global route.
 # With the two moves of run eco-rvt (4 nets to route, every other net keeping
 # its wire) the router's first pass found 1,026 violations by 30% of the die
 # and 1,761 by 60%, and stopped 29 minutes in on DRT-1231 at
@@ -218,5 +211,15 @@ if {$open_nets > 0} {
     error "eco route: $open_nets nets left without a wire"
   }
 }
+foreach line $swaps {
+  set cut [string last " " $line]
+  set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
+  set master [[ord::get_db] findMaster [string range $line [expr {$cut + 1}] end]]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco route: cannot swap $line"
+  }
+  $inst swapMaster $master
+}
+puts "eco route: [llength $swaps] threshold swaps on $::env(ECO_BASE)"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 write_db $::env(ECO_OUT)
