@@ -175,6 +175,36 @@ proc hold_wires {block} {
   return $held
 }
 
+# With the held nets the router computes access only for the open nets'
+# pins, and writing back the first route's access points of the others
+# stopped it with signal 11 in updateDbAccessPoints (run eco-held). The
+# stored access points are therefore cleared, and the router's own take
+# their place.
+proc clear_pin_access {block} {
+  set slots 0
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set slot 0} {$slot < $slots} {incr slot} {
+          $mpin clearPinAccess $slot
+        }
+      }
+    }
+  }
+  set count 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr count
+  }
+  puts "eco route: stored pin access cleared ($slots slots, [dict size $masters] masters, $count block access points)"
+}
+
 proc release_wires {held} {
   foreach {net wire swire} $held {
     odb::dbSWire_destroy $swire
@@ -203,6 +233,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 }
 if {$open_nets > 0} {
   set held [hold_wires $block]
+  clear_pin_access $block
   detailed_route {*}$route_args
   release_wires $held
   set open_nets [open_nets $block]
