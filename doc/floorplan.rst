@@ -448,6 +448,18 @@ Slew, setup and hold are repaired again at global route, on the routed
 estimate, which shows the long enable and test-enable nets of the clock
 gates that placement's estimate does not.
 
+The tree builder can hang a register on a leaf whose buffer and other sinks
+lie far away: in run closure-2 one flop sat about 120 um from its leaf and
+saw 86.6 ps of slew at TT, where the limit is 60 ps and the leaf's other
+sinks saw 30 to 33 ps.
+The ECO on the routed database therefore moves each register clock pin
+more than 50 um from its leaf buffer to the nearest leaf of the same gated
+clock, if that one is at most half as far; clock gates keep their leaf.
+Run ``eco-held`` moved two pins, to leaves 3.7 and 3.2 um away.
+Their four nets are routed while every other net holds its wire as fixed
+special shapes, since on the whole routed database the router stopped on
+pins of nets it had not been asked to route (run ``eco-move``).
+
 Scan
 ----
 

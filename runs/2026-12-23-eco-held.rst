@@ -1,7 +1,7 @@
 ECO run eco-held: the clock-pin moves routed with every other wire held
 =======================================================================
 
-Run ``eco-held``: ``make final ROUTE_CORES=10`` at commit ``HELD_COMMIT``,
+Run ``eco-held``: ``make final ROUTE_CORES=10`` at commit ``da4dca0``,
 on run closure-2's routed database (``5_2_route_drt.odb``) with run
 eco-rvt's repair (75 threshold swaps and the two clock-pin moves,
 unchanged).
@@ -71,3 +71,10 @@ sign-off DRC and LVS of the final database stand for them.
    * - new wire
      -
      - 84 um, 223 vias
+
+After the run, a comment in ``flow/eco/route.tcl`` that gave the swaps'
+order as the cause of the signal 11 was corrected (the stop recurred with
+the swaps after the route, and clearing the stored pin access ended it).
+The script's commands are unchanged, but its digest is part of the ECO
+stage's stamp, so the next ``make`` on an existing work folder runs the
+ECO route again.

@@ -16,9 +16,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 # Threshold swaps alone (flow/eco/hold.tcl without hold buffers) are made
 # on the routed database ECO_BASE, whose wires they keep, after the route
-# below. A swapped cell loses its pin access, and the router, which keeps
-# the others' from the first route, stopped with signal 11 in
-# updateDbAccessPoints when swaps came first (run eco-held, first try).
+# below, so that the router sees the cells of the first route.
 set swap_file $::env(ECO_IN).swaps
 set swaps {}
 if {[file exists $swap_file] && [file size $swap_file] > 0} {

@@ -148,8 +148,9 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` is a sign-off.
 Detailed routing of this netlist peaks at 45.8 GB with its pinned 10
 threads (run closure-2; 47.7 GB with 13 in run frozen-outline), because the
-router's memory grows with the share of a pass done; the ECO's route, when
-the hold buffers are kept, peaked at 45.9 GB in its first pass.
+router's memory grows with the share of a pass done. The ECO's route, which
+holds every other wire, peaked at 8.2 GB (run eco-held); on the whole
+database it had reached 47.7 GB (run eco-move).
 `make signoff` therefore needs a machine of 48 GB with at least 8 GB of
 swap, or 56 GB of memory; the runs here had a 64 GB swap file beside 47 GB
 and used up to 5.8 GB of it.
@@ -166,7 +167,7 @@ does not apply.
 |---|---|
 | `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement with the early sign-off run and the floorplan check (`.ci/run` calls it) |
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); by default the repair keeps threshold swaps alone (LVT to SLVT for setup, to RVT for hold), which need no router; `ECO_HOLD=1` adds hold buffers and `ECO_CLOCK_MOVES=1` moves far register clock pins to a nearer leaf, both with a detailed route |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); the repair makes threshold swaps (LVT to SLVT for setup, to RVT for hold), which keep every wire, and moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock (`ECO_CLOCK_MOVES=0` leaves the moves out); the route holds every other net's wire as fixed special shapes and routes the moved nets alone; `ECO_HOLD=1` adds hold buffers |
 | `make views` | hand-off views of the final database under `build/views` (see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run (`SIGNOFF_ARGS=--record` keeps its figures), the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check), and the hand-off views with their boundary check |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
