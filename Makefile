@@ -126,6 +126,10 @@ ECO_SIGNOFF := $(WORK)/eco_signoff
 ECO_SPEF := $(ECO_SIGNOFF)/run/parasitics/SS.spef
 ECO_REROUTE := $(WORK)/eco_reroute_pins
 ECO_ROUTE_TRIES ?= 4
+# The clock-pin moves are off: routed with every other wire held they left
+# two M4 spacing markers that the router did not see (run
+# signoff-eco-held). ECO_CLOCK_MOVES=1 turns them on.
+ECO_CLOCK_MOVES ?= 0
 # From the ECO on, the flow also loads the kit's RVT cells, which the ECO
 # swaps in for hold (flow/eco/hold.tcl); the stages before it keep LVT and
 # SLVT alone (flow/config.mk), so their stamps stay as they are.
@@ -154,7 +158,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
 	rm -f $(ECO_REROUTE) && touch $(ECO_REROUTE)
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  $(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
-	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) && break; \
+	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) && break; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_2_eco_route.log | head -1); \
 	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_REROUTE); then exit 1; fi; \
 	  echo "eco route: try $$try stopped on $$pin"; echo "$$pin" >>$(ECO_REROUTE); \

@@ -459,6 +459,11 @@ Run ``eco-held`` moved two pins, to leaves 3.7 and 3.2 um away.
 Their four nets are routed while every other net holds its wire as fixed
 special shapes, since on the whole routed database the router stopped on
 pins of nets it had not been asked to route (run ``eco-move``).
+The moves brought the worst clock pin to 30.1 ps, but the router did not
+hold the new wires to the end-of-line and corner rules against the held
+ones, and sign-off found 5 router and 2 DRC markers there (run
+``signoff-eco-held``), so the moves are off by default
+(``ECO_CLOCK_MOVES=1`` turns them on).
 
 Scan
 ----

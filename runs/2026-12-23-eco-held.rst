@@ -78,3 +78,7 @@ the swaps after the route, and clearing the stored pin access ended it).
 The script's commands are unchanged, but its digest is part of the ECO
 stage's stamp, so the next ``make`` on an existing work folder runs the
 ECO route again.
+
+The whole sign-off run on this database (run signoff-eco-held) found the
+clock-pin slew met and 5 router and 2 DRC markers between the new wires
+and held ones, so the moves are off by default again.

@@ -20,18 +20,24 @@ since the ECO changed only threshold flavors and fill cells are not drawn.*
 ## Status
 
 The design is **not signed off**.
-The last whole sign-off run, run signoff-eco-rvt on the final database of
-run eco-rvt (commit `a0f7783`), ended `SIGNOFF OPEN`: 27 checks passed and
-clocks is open on one pin.
+Release 1.0 is made from the final database of run eco-rvt, whose whole
+sign-off run, run signoff-eco-rvt (commit `a0f7783`), ended `SIGNOFF OPEN`:
+27 checks passed and clocks is open on one pin.
 
 - One register clock pin of 23,841 has 86.6 ps of slew at TT against the
   60 ps limit (`u_fwd_l23.u_horizontal.u_step.u_ratio.partial_2_q[2]`).
   The clock tree hung this flop on a leaf whose buffer and other sinks lie
-  about 120 um away, where they see 30 to 33 ps. The ECO can move the pin
-  to a leaf 3.7 um away (`ECO_CLOCK_MOVES=1`), but that needs the detailed
-  router on the routed database, whose first pass found 1,761 violations
-  by 60% of the die with only 4 nets to route (run eco-rvt), so the move
-  is off and the miss stands in `signoff/pending`.
+  about 120 um away, where they see 30 to 33 ps. Three attempts missed it.
+  The tree's slew limit left this pin. The ECO's move of the pin to a leaf
+  3.7 um away could not be routed on the whole routed database, since the
+  router stopped on pins of nets it had not been asked to route (runs
+  eco-rvt and eco-move). Routed with every other wire held as fixed shapes
+  (run eco-held), the move brought the worst clock pin to 30.1 ps, but the
+  new wires broke end-of-line and corner spacing against held wires (5
+  router and 2 DRC markers, run signoff-eco-held). The moves are therefore
+  off (`ECO_CLOCK_MOVES=1` turns them on), and the miss stands in
+  `signoff/pending` with the best figure and cause, as the requirements
+  allow.
 
 Setup and hold are met in both modes at SS, TT and FF: setup +8.6 ps at SS,
 hold +5.0 ps at FF in `func` and +4.2 ps in `shift`, after the ECO swapped
@@ -51,10 +57,10 @@ run, and the run table gives the run's commit):
 | hold cells | scan hops between clock gates' subtrees share only the clock root, so the derates on both branches cost each hop about 40 ps of hold | chains ordered by clock gate within 30 um tiles | after the tree 5,373 hold cells against 12,356 stitched by location, hold met with its 10 ps margin (run closure-1); 6,371 in run closure-2, whose store writers' lane and word clock gates fell on different branches of the tree (998 more cells, two thirds of them on those hops; not yet fixed) |
 | hold on routed wires | the flow's own extraction reads hold about 40 ps worse and setup 130 ps better than sign-off on the same database; the kit's technology LEF gives the cut layers no resistance, which sign-off sets (likely cause, not isolated by a run); the last misses sat behind a macro clock buffer 171 um from its leaf, 93 ps after the launching flops' clock | the ECO (`make eco`) repairs on sign-off's parasitics of the routed database, by swaps to RVT on hold paths with at least 100 ps of setup slack, which keep every wire | 29 hold buffers did not fit a route (run closure-2-eco); 61 swaps to RVT took hold at FF from -9.3 to +5.0 ps with no router (runs eco-rvt, signoff-eco-rvt) |
 | setup on routed wires | the flow's estimate at global route read +0.5 ps where sign-off read -12.5 ps at SS on the routed database | the ECO swaps cells on the worst paths from LVT to SLVT, whose layouts differ only in the implant layers, on the routed database by odb, with no router | 14 swaps, setup +8.6 ps at SS in run signoff-closure-2 |
-| ECO route | the router stopped on a pin without an access point (DRT-1231) on a net that the ECO had not touched, and its first pass checks the whole die even when it routes only the changed nets | the route runs in a session of its own, a pin that stops it has its net routed again, and the ECO keeps to changes that need no router | hold buffers: 3,073 violations after the first pass (54 minutes, run closure-2-eco); two clock-pin moves: 1,761 violations by 60% of the first pass and DRT-1231 on the same pin (run eco-rvt) |
+| ECO route | on the whole routed database the router's incremental passes count violations among wires they may not touch and stop on pins without an access point (DRT-1231) on nets that the ECO had not touched | the route runs in a session of its own; every net that keeps its wire holds it as special shapes while the ECO's nets are routed | hold buffers: 3,073 violations after the first pass (run closure-2-eco); clock-pin moves on the whole database: 2,710 violations after two passes and DRT-1231 after 2 hours 11 minutes at 47.7 GB (run eco-move); with the wires held: 0 router violations in 2 minutes at 8.2 GB (run eco-held), but sign-off found 5 end-of-line and corner markers against held wires (run signoff-eco-held) |
 | rtl check | synthesis widened register arrays into one memory word and merged equal registers, so 2,090 to 3,707 RTL registers had no partner | arrays mapped one word an element and read registers kept before synthesis | the check passes on the final netlist (run signoff-closure-2) |
 | clock-gate enable slew | no design repair between placement and global route | the repair at global route fixes it | sign-off's electrical check passes, worst slew 292.5 ps of 320 at SS (run signoff-closure-2) |
-| clock-pin slew | tree leaves not limited; then one flop hung on a leaf about 120 um away | 70 ps limit on the tree at the slow corner; the ECO moves a register clock pin more than 50 um from its leaf to the nearest leaf of the same gated clock | 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps since (the leaf's other sinks 30 to 33 ps); the move's route did not reach its end (run eco-rvt), open |
+| clock-pin slew | tree leaves not limited; then one flop hung on a leaf about 120 um away | 70 ps limit on the tree at the slow corner; the ECO moves a register clock pin more than 50 um from its leaf to the nearest leaf of the same gated clock | 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps since (the leaf's other sinks 30 to 33 ps); with the moves routed around held wires the worst pin was 30.1 ps but routing and DRC failed (run signoff-eco-held), so the moves are off and the pin is open after three attempts |
 | router violations | end-of-line keep-out between the access wires of one cell's pins on M2 | placement padding tried, with no effect | run closure-2 reached zero violations at the router's own end in its eighth pass (37,015, 4,524, 2,769 and 85 after the first four) in 198 minutes, with no antenna violation; routing, DRC and LVS pass on its final database (run signoff-closure-2) |
 | router memory | the router's memory grows with the share of a pass done, not with threads | pinned at 10 threads | 45.8 GB as the router counts it and 46.9 GB resident in run closure-2; above what a 48 GB machine leaves without swap |
 | route longer than a session | the router keeps its work in memory until its end, so a stop loses every pass | the router writes its database after each pass, and `make route` goes on from the newest one under the same stamp | tried on the flow's small gcd design (63 violations in the snapshot, none after the continued route); not yet used on this design, nor in the ECO's route |
@@ -99,7 +105,7 @@ gives each run's commit.
 | hold | met at every corner | +20.4 ps at SS, +13.7 ps at TT, +5.0 ps at FF in `func` and +4.2 ps in `shift` (from -9.3 ps on 10 endpoints before the ECO's swaps to RVT) | signoff-eco-rvt |
 | routing | no overflow, DRC clean | global route without overflow (21.23% of the tracks); detailed routing to the router's own end, 0 violations, 0 shorts, 0 opens, 0 antenna violations; 806,419 um of wire | closure-2, signoff-eco-rvt |
 | DRC, LVS | clean (no class of error beyond a stock block's) | DRC: no marker in a rule that stock blocks keep, on 111 of 551 windows; LVS: 0 shorts, 0 opens, every port labelled, every n-well tapped | signoff-eco-rvt |
-| clock tree | sign-off's clock limits | port skew within its limits (`core_clk` 41.2 ps of 47.15 at SS); **one register clock pin at 86.6 ps of slew at TT** (limit 60), open | signoff-eco-rvt |
+| clock tree | sign-off's clock limits | port skew within its limits (`core_clk` 41.2 ps of 47.15 at SS); **one register clock pin at 86.6 ps of slew at TT** (limit 60), open after three attempts; 30.1 ps with the ECO's moves, which broke routing and DRC | signoff-eco-rvt, signoff-eco-held |
 | electrical | no slew or capacitance miss, a buffer at every port | no pin over its limit at any corner, worst slew 292.5 ps of 320 at SS, every port buffered | signoff-eco-rvt |
 | testbench on RTL | all runs pass | 12 of 12 pass | signoff-eco-rvt |
 | testbench on the netlists | all runs pass | 24 of 24 (synthesized and final netlists, three random starts and all ones) with the store access check in the macro model | signoff-eco-rvt |
@@ -117,7 +123,7 @@ gives each run's commit.
 | static IR drop | 3% per rail | 1.62% on VDD (11.3 mV) and 1.40% on VSS (9.81 mV), static, at 89.36 mW of workload power at TT | signoff-eco-rvt |
 | hand-off views | timing abstract agrees with flat timing | within 5.6 ps at SS, 3.5 ps at TT and 2.5 ps at FF against a 10 ps margin | signoff-eco-rvt |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
-| CI | passes, aims at 20 minutes | `ci: 4 passed, 0 failed` in 14.5 minutes through `.ci/run` from a clean clone with an empty HOME, at commit `f0b4314` (15.6 minutes at `c917388`); 18.0 minutes at commit `38fd97a` | ci-time, ci-closure |
+| CI | passes, aims at 20 minutes | the CI service measured 21.3 minutes at commit `f7ee93b`, where its make ran the flow's synthesis twice at once; that is fixed at `fb0f080` and not yet measured there; `.ci/run` from a clean clone with an empty HOME: `ci: 4 passed, 0 failed`, 14.5 minutes at `f0b4314` on an idle machine, and passing at `9d0af5c` with one synthesis (24.1 minutes beside a sign-off run, so no time measure) | ci-time, ci-closure |
 
 Open items are listed with their figures in `signoff/pending`.
 
@@ -167,7 +173,7 @@ does not apply.
 |---|---|
 | `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement with the early sign-off run and the floorplan check (`.ci/run` calls it) |
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); the repair makes threshold swaps (LVT to SLVT for setup, to RVT for hold), which keep every wire, and moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock (`ECO_CLOCK_MOVES=0` leaves the moves out); the route holds every other net's wire as fixed special shapes and routes the moved nets alone; `ECO_HOLD=1` adds hold buffers |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); by default the repair keeps threshold swaps alone (LVT to SLVT for setup, to RVT for hold), which keep every wire; `ECO_CLOCK_MOVES=1` moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock, and `ECO_HOLD=1` adds hold buffers, both routed while every other net holds its wire as fixed special shapes |
 | `make views` | hand-off views of the final database under `build/views` (see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run (`SIGNOFF_ARGS=--record` keeps its figures), the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check), and the hand-off views with their boundary check |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
@@ -175,13 +181,20 @@ does not apply.
 
 ## Release 1.0
 
-Release 1.0 is not made.
-Its condition is a whole sign-off run at `SIGNOFF PASS`, or with only the
-misses that the requirements let stand, and run signoff-eco-rvt still
-misses one clock pin's slew at TT (86.6 ps, limit 60).
-That miss rests on two attempts, the tree's slew limit and the ECO's move
-of the pin to a nearer leaf, whose detailed route on the routed database
-did not reach its end (run eco-rvt), so it is not yet one that the
-requirements let stand.
-No tag is set, and `signoff run signoff/eaw.toml --release` was not run,
-since an item is open.
+Release 1.0 is the commit tagged `v1.0`.
+Its design is the final database of run eco-rvt, which `make signoff`
+rebuilds from the tagged commit with the clock-pin moves off (the rebuilt
+`6_final.def` was compared with run eco-rvt's, see the record of run
+signoff-eco-held), and its whole sign-off run is run signoff-eco-rvt
+(commit `a0f7783`, `SIGNOFF OPEN`, 27 checks passed).
+The design is not signed off. One miss stays open, as the requirements
+allow for a target that three different attempts have missed: one
+register clock pin at 86.6 ps of slew at TT against 60 ps (pending row
+`eaw:clocks`, with its cause). Every path meets setup and hold at SS, TT
+and FF with that slew.
+The pending rows `high_contrast_wrap` and `horizontal_update_weights` (the
+design review's DR-14 and DR-15) and `cells_planned` stand with the
+frozen RTL.
+`signoff run signoff/eaw.toml --release` was not run to its end, since an
+item is open (a start on run eco-held's database was stopped once its drc
+check had failed).
