@@ -181,7 +181,7 @@ does not apply.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`.
+Release 1.0 is commit `a3e3394`, tagged `v1.0`.
 Its design is the final database of run eco-rvt, which `make signoff`
 rebuilds from the tagged commit with the clock-pin moves off (the rebuilt
 `6_final.def` was compared with run eco-rvt's, see the record of run
