@@ -125,7 +125,7 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 ECO_SIGNOFF := $(WORK)/eco_signoff
 ECO_SPEF := $(ECO_SIGNOFF)/run/parasitics/SS.spef
 ECO_REROUTE := $(WORK)/eco_reroute_pins
-ECO_ROUTE_TRIES ?= 4
+ECO_ROUTE_TRIES ?= 6
 # The clock-pin moves are off: routed with every other wire held they left
 # two M4 spacing markers that the router did not see (run
 # signoff-eco-held). ECO_CLOCK_MOVES=1 turns them on.
@@ -150,7 +150,10 @@ $(RESULTS)/5_2_eco_edit.odb: $(STAMPS)/eco_edit $(ECO_SPEF)
 	$(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
 		ECO_IN=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$@ ECO_SPEF=$(ECO_SPEF)
 # A router stop on a pin without an access point (DRT-1231) adds the pin to
-# the list whose nets are routed again, and the route runs again.
+# the list whose nets are routed again, and the route runs again; so does a
+# marker that the route script's check finds between a routed net and a held
+# wire, for which the script itself lists the held net. Each try's log is
+# kept as 5_2_eco_route.log.N.
 $(STAMPS)/eco: $(STAMPS)/eco_edit FORCE
 	$(call stamp,flow/eco/route.tcl,eco_edit,$(RESULTS)/5_route.odb)
 $(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
@@ -158,7 +161,11 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
 	rm -f $(ECO_REROUTE) && touch $(ECO_REROUTE)
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  $(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
-	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) && break; \
+	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) \
+	    && { cp $(LOGS)/5_2_eco_route.log $(LOGS)/5_2_eco_route.log.$$try; break; }; \
+	  cp $(LOGS)/5_2_eco_route.log $(LOGS)/5_2_eco_route.log.$$try; \
+	  if grep -q "eco route: nets released for the next try" $(LOGS)/5_2_eco_route.log; then \
+	    echo "eco route: try $$try left markers against held wires"; continue; fi; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_2_eco_route.log | head -1); \
 	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_REROUTE); then exit 1; fi; \
 	  echo "eco route: try $$try stopped on $$pin"; echo "$$pin" >>$(ECO_REROUTE); \
