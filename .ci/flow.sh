@@ -55,11 +55,19 @@ signoff run signoff/eaw.toml --early "$placed" --out "$out/early" -j "$((threads
 early_run=$!
 
 orfs=(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$work")
+# The power grid check reads no constraints, so it runs once a supply net
+# in sessions of its own, beside the two modes.
 reports=()
 for mode in func shift; do
   rm -f "$logs/ci_$mode.log"
   "${orfs[@]}" run RUN_SCRIPT="$PWD/scripts/flow_report.tcl" RUN_LOG_NAME_STEM="ci_$mode" \
     ODB="$placed" MODE="$mode" >/dev/null 2>&1 &
+  reports+=($!)
+done
+for net in VDD VSS; do
+  rm -f "$logs/ci_$net.log"
+  "${orfs[@]}" run RUN_SCRIPT="$PWD/scripts/flow_report.tcl" RUN_LOG_NAME_STEM="ci_$net" \
+    ODB="$placed" NET="$net" >/dev/null 2>&1 &
   reports+=($!)
 done
 wait "${reports[@]}" || true
@@ -79,7 +87,7 @@ for mode in func shift; do
     fail "no report $report"
     continue
   fi
-  for name in read_sdc check_placement check_power_grid; do
+  for name in read_sdc check_placement; do
     section "$report" "$name" | grep -q "^== end $name" || fail "$mode: the $name section is missing"
   done
 
@@ -95,10 +103,18 @@ for mode in func shift; do
   # illegal placement, macros included
   section "$report" check_placement | grep -q "^placement: legal$" || fail "$mode: placement is not legal"
 
-  # supplies
-  for net in VDD VSS; do
-    section "$report" check_power_grid | grep -q "^power grid $net: connected$" || fail "$mode: $net is not connected"
-  done
+done
+
+# supplies
+for net in VDD VSS; do
+  report=$logs/ci_$net.log
+  if [[ ! -s $report ]]; then
+    fail "no report $report"
+    continue
+  fi
+  section "$report" "check_power_grid $net" | grep -q "^== end check_power_grid $net$" ||
+    fail "$net: the check_power_grid section is missing"
+  section "$report" "check_power_grid $net" | grep -q "^power grid $net: connected$" || fail "$net is not connected"
 done
 
 step "floorplan check"

@@ -1,7 +1,21 @@
 # Reads a placed database with one mode's SDC, as sign-off reads it, and
 # prints the tool's own checks for CI to read. Run through the flow's
 # environment: make -C $FLOW_HOME ... run RUN_SCRIPT=scripts/flow_report.tcl
-# with ODB and MODE (func or shift) set.
+# with ODB and MODE (func or shift) set, or with ODB and NET (VDD or VSS)
+# for the power grid check of that supply net, which reads no constraints
+# and is the same in both modes, so CI runs it once a net, beside the modes.
+
+if {[info exists ::env(NET)] && $::env(NET) ne ""} {
+  read_db $::env(ODB)
+  puts "== check_power_grid $::env(NET)"
+  if {[catch {check_power_grid -net $::env(NET)} message]} {
+    puts "power grid $::env(NET): $message"
+  } else {
+    puts "power grid $::env(NET): connected"
+  }
+  puts "== end check_power_grid $::env(NET)"
+  return
+}
 
 # The flow leaves the test inputs free, but sign-off holds them.
 unset -nocomplain ::env(EAW_SCAN_FREE)
@@ -27,12 +41,3 @@ if {[catch {check_placement -verbose} message]} {
 }
 puts "== end check_placement"
 
-puts "== check_power_grid"
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    puts "power grid $net: $message"
-  } else {
-    puts "power grid $net: connected"
-  }
-}
-puts "== end check_power_grid"
