@@ -126,10 +126,12 @@ ECO_SIGNOFF := $(WORK)/eco_signoff
 ECO_SPEF := $(ECO_SIGNOFF)/run/parasitics/SS.spef
 ECO_REROUTE := $(WORK)/eco_reroute_pins
 ECO_ROUTE_TRIES ?= 6
-# The clock-pin moves are off: routed with every other wire held they left
-# two M4 spacing markers that the router did not see (run
-# signoff-eco-held). ECO_CLOCK_MOVES=1 turns them on.
-ECO_CLOCK_MOVES ?= 0
+# The clock-pin moves are on. Routed with every other wire held they once
+# left end-of-line and corner markers that the router did not see (run
+# signoff-eco-held); the route script now checks round each routed net and
+# routes a held neighbour again where a marker lies. ECO_CLOCK_MOVES=0
+# turns them off.
+ECO_CLOCK_MOVES ?= 1
 # From the ECO on, the flow also loads the kit's RVT cells, which the ECO
 # swaps in for hold (flow/eco/hold.tcl); the stages before it keep LVT and
 # SLVT alone (flow/config.mk), so their stamps stay as they are.
