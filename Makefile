@@ -153,21 +153,28 @@ $(RESULTS)/5_2_eco_edit.odb: $(STAMPS)/eco_edit $(ECO_SPEF)
 		ECO_IN=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$@ ECO_SPEF=$(ECO_SPEF)
 # A router stop on a pin without an access point (DRT-1231) adds the pin to
 # the list whose nets are routed again, and the route runs again; so does a
-# marker that the route script's check finds between a routed net and a held
-# wire, for which the script itself lists the held net. Each try's log is
-# kept as 5_2_eco_route.log.N.
+# marker that the check of the routed nets in a new session
+# (flow/eco/check.tcl) finds between a routed net and another, for which the
+# check itself lists the other net. Each try's logs are kept as
+# 5_2_eco_route.log.N and 5_2_eco_check.log.N.
 $(STAMPS)/eco: $(STAMPS)/eco_edit FORCE
-	$(call stamp,flow/eco/route.tcl,eco_edit,$(RESULTS)/5_route.odb)
+	$(call stamp,flow/eco/route.tcl flow/eco/check.tcl,eco_edit,$(RESULTS)/5_route.odb)
 $(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
 	rm -f $(ECO_REROUTE) && touch $(ECO_REROUTE)
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  $(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
-	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) \
-	    && { cp $(LOGS)/5_2_eco_route.log $(LOGS)/5_2_eco_route.log.$$try; break; }; \
-	  cp $(LOGS)/5_2_eco_route.log $(LOGS)/5_2_eco_route.log.$$try; \
-	  if grep -q "eco route: nets released for the next try" $(LOGS)/5_2_eco_route.log; then \
-	    echo "eco route: try $$try left markers against held wires"; continue; fi; \
+	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES); \
+	  routed=$$?; cp $(LOGS)/5_2_eco_route.log $(LOGS)/5_2_eco_route.log.$$try; \
+	  if [ $$routed = 0 ]; then \
+	    rm -f $(LOGS)/5_2_eco_check.log; \
+	    $(ORFS) $(LATE_VT) run RUN_SCRIPT=$(CURDIR)/flow/eco/check.tcl RUN_LOG_NAME_STEM=5_2_eco_check \
+	      ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) && { cp $(LOGS)/5_2_eco_check.log $(LOGS)/5_2_eco_check.log.$$try; break; }; \
+	    cp $(LOGS)/5_2_eco_check.log $(LOGS)/5_2_eco_check.log.$$try; rm -f $(RESULTS)/5_2_route.odb; \
+	    if grep -q "eco route: nets released for the next try" $(LOGS)/5_2_eco_check.log; then \
+	      echo "eco route: try $$try left markers next to the routed nets"; continue; fi; \
+	    exit 1; \
+	  fi; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_2_eco_route.log | head -1); \
 	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(ECO_REROUTE); then exit 1; fi; \
 	  echo "eco route: try $$try stopped on $$pin"; echo "$$pin" >>$(ECO_REROUTE); \

@@ -11,8 +11,8 @@
 # Each pin listed in ECO_REROUTE_PINS, one a line as the router names it
 # ('#' starts a comment line), has its net's wire taken away and routed
 # again; make adds the pin of each such stop to the list and runs this
-# again. A line 'net NAME' does the same for the net NAME: the check after
-# the route below adds such lines.
+# again. A line 'net NAME' does the same for the net NAME: the check of the
+# routed nets in a session of its own (flow/eco/check.tcl) adds such lines.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 # Threshold swaps alone (flow/eco/hold.tcl without hold buffers) are made
@@ -236,123 +236,6 @@ proc open_nets {block} {
   return $nets
 }
 
-# bounding box of a net's wire in database units, or {} without a wire
-proc wire_box {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set path [odb::new_dbWirePath]
-  set shape [odb::new_dbWirePathShape]
-  set itr [odb::new_dbWirePathItr]
-  set box {}
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $shape]} {
-      set s [$shape cget -shape]
-      set b [list [$s xMin] [$s yMin] [$s xMax] [$s yMax]]
-      if {$box eq {}} {
-        set box $b
-      } else {
-        set box [list [expr {min([lindex $box 0], [lindex $b 0])}] [expr {min([lindex $box 1], [lindex $b 1])}] \
-          [expr {max([lindex $box 2], [lindex $b 2])}] [expr {max([lindex $box 3], [lindex $b 3])}]]
-      }
-    }
-  }
-  return $box
-}
-
-# The held wires are fixed shapes to the router, and it does not judge a
-# new wire against them for every rule: run eco-held's route ended with 0
-# violations, yet sign-off's routing check found end-of-line keep-out and
-# end-of-line spacing on M4 and corner spacing on M3 between the moved clock
-# nets and held wires (run signoff-eco-held). Once the wires are back on
-# their nets, the router's own checker (drt::check_drc) therefore reads the
-# area of each net routed here, 1 um round its wire. A marker between such a
-# net and a held one releases the held net: it is written to
-# ECO_REROUTE_PINS as 'net NAME', and the try ends with an error that make
-# answers with another try, in which that net is routed again with the
-# others, so that the router judges the pair in full. A marker among routed
-# nets alone, or against a cell or obstruction, ends the stage.
-proc check_routed {block routed report} {
-  set dbu [$block getDefUnits]
-  set margin $dbu
-  set names [dict create]
-  foreach net $routed {
-    dict set names [$net getName] 1
-  }
-  set markers {}
-  set index 0
-  foreach net $routed {
-    set box [wire_box $net]
-    if {$box eq {}} {
-      continue
-    }
-    lassign $box x1 y1 x2 y2
-    set file $report.[incr index]
-    drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
-      -output_file $file
-    if {![file exists $file]} {
-      error "eco route: the router's check wrote no report $file"
-    }
-    set f [open $file]
-    set type ""
-    set srcs ""
-    foreach line [split [read $f] "\n"] {
-      if {[regexp {violation type:\s*(.*\S)} $line -> t]} {
-        set type [string map {" " _} $t]
-        set srcs ""
-      } elseif {[regexp {srcs:(.*)} $line -> s]} {
-        set srcs $s
-      } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> where layer]} {
-        lappend markers [list $type $layer $where $srcs]
-      }
-    }
-    close $f
-  }
-  set markers [lsort -unique $markers]
-  set release [dict create]
-  set own 0
-  set apart 0
-  foreach marker $markers {
-    lassign $marker type layer where srcs
-    # the report escapes brackets in net names
-    set nets {}
-    foreach {- token} [regexp -all -inline {net:(\S+)} $srcs] {
-      set net [$block findNet $token]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $token]]
-      }
-      if {$net eq "NULL"} {
-        error "eco route: the check names net $token, which is not in the database"
-      }
-      lappend nets [$net getName]
-    }
-    set mine {}
-    set others {}
-    foreach name $nets {
-      if {[dict exists $names $name]} {
-        lappend mine $name
-      } else {
-        lappend others $name
-      }
-    }
-    puts "eco route: check: $type on $layer at $where: $srcs"
-    if {$mine eq {}} {
-      incr apart
-    } elseif {$others ne {}} {
-      foreach name $others {
-        dict set release $name 1
-      }
-    } else {
-      incr own
-    }
-  }
-  puts "eco route: check: [llength $markers] markers round [llength $routed] routed nets,\
-    [dict size $release] held nets to release, $own among routed nets or against cells, $apart between held nets alone"
-  return [list [dict keys $release] $own]
-}
-
 # nets without a wire: those of the edits and those listed above
 set routed [open_nets $block]
 set open_nets [llength $routed]
@@ -371,22 +254,13 @@ if {$open_nets > 0} {
   if {$open_nets > 0} {
     error "eco route: $open_nets nets left without a wire"
   }
-  lassign [check_routed $block $routed $::env(REPORTS_DIR)/eco_route_check.rpt] release own
-  if {[llength $release]} {
-    if {![env_var_exists_and_non_empty ECO_REROUTE_PINS]} {
-      error "eco route: held nets to release, and no ECO_REROUTE_PINS file to list them"
-    }
-    set f [open $::env(ECO_REROUTE_PINS) a]
-    foreach name $release {
-      puts $f "net $name"
-    }
-    close $f
-    error "eco route: nets released for the next try: [join $release { }]"
-  }
-  if {$own} {
-    error "eco route: $own markers among the routed nets or against cells"
-  }
 }
+# the nets routed here, for the check in a new session (flow/eco/check.tcl)
+set f [open $::env(ECO_OUT).routed w]
+foreach net $routed {
+  puts $f [$net getName]
+}
+close $f
 foreach line $swaps {
   set cut [string last " " $line]
   set inst [$block findInst [string range $line 0 [expr {$cut - 1}]]]
