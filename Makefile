@@ -128,8 +128,9 @@ ECO_REROUTE := $(WORK)/eco_reroute_pins
 ECO_ROUTE_TRIES ?= 6
 # The clock-pin moves are on. Routed with every other wire held they once
 # left end-of-line and corner markers that the router did not see (run
-# signoff-eco-held); the route script now checks round each routed net and
-# routes a held neighbour again where a marker lies. ECO_CLOCK_MOVES=0
+# signoff-eco-held); a check in a session of its own (flow/eco/check.tcl)
+# now has the route tried again with any held neighbour that a marker pairs
+# with a routed net (run eco-check). ECO_CLOCK_MOVES=0
 # turns them off.
 ECO_CLOCK_MOVES ?= 1
 # From the ECO on, the flow also loads the kit's RVT cells, which the ECO

@@ -285,7 +285,9 @@ The block's signals stop at M7, so M8 and M9 carry supply alone.
 The block's own static drop is 1.62% on ``VDD`` (11.3 mV) and 1.40% on
 ``VSS`` (9.81 mV) at 89.36 mW of workload power at the typical corner
 (0.70 V), with every macro clocked and each rail held at its M9 pins, as
-sign-off measured it on the final database (run signoff-eco-rvt).
+sign-off measured it on the final database of release 1.0 (run
+signoff-eco-rvt); the signed-off database reads the same drops at 89.34 mW
+(run signoff-eco-check).
 Drops of the levels add, so the top's grid and bumps may drop at most 1.38%
 (9.7 mV) on ``VDD`` and 1.60% (11.2 mV) on ``VSS`` up to the block's M9
 pins to keep the 3% per rail.
@@ -364,6 +366,9 @@ flat timing.
      - pass, largest 2.5 ps
 
 The outputs agree within 2.5 ps.
+On the signed-off database (run signoff-eco-check) the largest
+differences were again 5.6, 3.5 and 2.5 ps at SS, TT and FF; the table
+above was not redrawn from that run.
 The inputs' values were taken with an ideal edge at the port, while flat
 timing sees the slew of the outside driver, so their setup reads better
 and their hold worse through the abstract.

@@ -9,11 +9,11 @@ eaw,core_area_um2,49650.4
 eaw,die_area_um2,51646.6
 eaw,excepted_endpoints,7496
 eaw,exceptions,10
-eaw,hold_slack_ns,0.004163
+eaw,hold_slack_ns,0.005035
 eaw,max_delays_ns,12.886
 eaw,period_ns,0.943
-eaw,power_mw,89.3608
-eaw,setup_slack_ns,0.008599
+eaw,power_mw,89.3391
+eaw,setup_slack_ns,0.008597
 eaw,synth_cells,126443
 eaw,timed_endpoints,97998
-eaw,wire_length_um,806419
+eaw,wire_length_um,806214

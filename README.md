@@ -10,44 +10,41 @@ The block is flat on ASAP7 with nine `fakeram_256x64` line stores, and it
 also carries the capture front end's 288-bit write path to the memory fabric
 through two `fab_clk` register stages each way.
 
-![routed layout](runs/img/closure-2-routed.png)
+![routed layout](runs/img/eco-check-final.png)
 
-*Run closure-2 after detailed routing, with no router violation: standard
-cells, the nine macros, the supply straps and the signal wires. Drawn again
-from the final database (after the ECO and fill) the picture is the same,
-since the ECO changed only threshold flavors and fill cells are not drawn.*
+*The final database of run eco-check (run rebuild's route, which repeats
+run closure-2's, with the ECO's threshold swaps and two clock-pin moves):
+standard cells, the nine macros, the supply straps and the signal wires.
+Fill cells are not drawn.*
 
 ## Status
 
-The design is **not signed off**.
-Release 1.0 is made from the final database of run eco-rvt, whose whole
-sign-off run, run signoff-eco-rvt (commit `a0f7783`), ended `SIGNOFF OPEN`:
-27 checks passed and clocks is open on one pin.
+The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` at
+commit `08fa4ab` rebuilt the final database through the ECO and ended
+`SIGNOFF PASS` with 28 checks passed (run signoff-eco-check, on run
+eco-check's final database), and the project's own checks and the
+boundary check of the hand-off views passed beside it.
 
-- One register clock pin of 23,841 has 86.6 ps of slew at TT against the
-  60 ps limit (`u_fwd_l23.u_horizontal.u_step.u_ratio.partial_2_q[2]`).
-  The clock tree hung this flop on a leaf whose buffer and other sinks lie
-  about 120 um away, where they see 30 to 33 ps. Three attempts missed it.
-  The tree's slew limit left this pin. The ECO's move of the pin to a leaf
-  3.7 um away could not be routed on the whole routed database, since the
-  router stopped on pins of nets it had not been asked to route (runs
-  eco-rvt and eco-move). Routed with every other wire held as fixed shapes
-  (run eco-held), the move brought the worst clock pin to 30.1 ps, but the
-  new wires broke end-of-line and corner spacing against held wires (5
-  router and 2 DRC markers, run signoff-eco-held). The moves are therefore
-  off (`ECO_CLOCK_MOVES=1` turns them on), and the miss stands in
-  `signoff/pending` with the best figure and cause, as the requirements
-  allow.
+- Setup and hold are met in both modes at SS, TT and FF: setup +8.6 ps at
+  SS, hold +5.0 ps at FF in `func` and `shift`, after the ECO swapped 61
+  cells on hold paths to RVT, whose layouts differ from LVT and SLVT only
+  in the implant layers, and 14 on setup paths to SLVT.
+- The worst register clock pin sees 30.1 ps of slew at TT (limit 60 ps),
+  after the ECO moved two register clock pins that the tree had hung about
+  120 and 90 um from their leaf buffers to leaves 3.7 and 3.2 um away.
+  Their nets are routed while every other net holds its wire, and a check
+  in a session of its own routes again any neighbour that the router's
+  checker pairs with them in a marker (run eco-check).
+- Routing (no router violation, short or open), DRC (no marker in a rule
+  that stock blocks keep), LVS, rtl (names kept through synthesis), the
+  gate-level runs, electrical, IR drop (1.62%), power and the project's own
+  checks (floorplan, scan shift through all 16 chains, four-state check)
+  pass, and the hand-off views agree with flat timing within 5.6 ps.
 
-Setup and hold are met in both modes at SS, TT and FF: setup +8.6 ps at SS,
-hold +5.0 ps at FF in `func` and +4.2 ps in `shift`, after the ECO swapped
-61 cells on hold paths to RVT, whose layouts differ from LVT and SLVT only
-in the implant layers.
-Routing (no router violation, short or open), DRC (no marker in a rule
-that stock blocks keep), LVS, rtl (names kept through synthesis), the
-gate-level runs, electrical, IR drop (1.62%), power and the project's own
-checks (floorplan, scan shift through all 16 chains, four-state check)
-pass, and the hand-off views agree with flat timing within 5.6 ps.
+Three rows stay in `signoff/pending`, none of them judged by a failing
+check: `high_contrast_wrap` and `horizontal_update_weights` (the design
+review's DR-14 and DR-15, kept with the frozen RTL) and `cells_planned`
+(the planned size against the measured one).
 
 Closure works through these classes at their causes (each figure names its
 run, and the run table gives the run's commit):
@@ -57,12 +54,12 @@ run, and the run table gives the run's commit):
 | hold cells | scan hops between clock gates' subtrees share only the clock root, so the derates on both branches cost each hop about 40 ps of hold | chains ordered by clock gate within 30 um tiles | after the tree 5,373 hold cells against 12,356 stitched by location, hold met with its 10 ps margin (run closure-1); 6,371 in run closure-2, whose store writers' lane and word clock gates fell on different branches of the tree (998 more cells, two thirds of them on those hops; not yet fixed) |
 | hold on routed wires | the flow's own extraction reads hold about 40 ps worse and setup 130 ps better than sign-off on the same database; the kit's technology LEF gives the cut layers no resistance, which sign-off sets (likely cause, not isolated by a run); the last misses sat behind a macro clock buffer 171 um from its leaf, 93 ps after the launching flops' clock | the ECO (`make eco`) repairs on sign-off's parasitics of the routed database, by swaps to RVT on hold paths with at least 100 ps of setup slack, which keep every wire | 29 hold buffers did not fit a route (run closure-2-eco); 61 swaps to RVT took hold at FF from -9.3 to +5.0 ps with no router (runs eco-rvt, signoff-eco-rvt) |
 | setup on routed wires | the flow's estimate at global route read +0.5 ps where sign-off read -12.5 ps at SS on the routed database | the ECO swaps cells on the worst paths from LVT to SLVT, whose layouts differ only in the implant layers, on the routed database by odb, with no router | 14 swaps, setup +8.6 ps at SS in run signoff-closure-2 |
-| ECO route | on the whole routed database the router's incremental passes count violations among wires they may not touch and stop on pins without an access point (DRT-1231) on nets that the ECO had not touched | the route runs in a session of its own; every net that keeps its wire holds it as special shapes while the ECO's nets are routed | hold buffers: 3,073 violations after the first pass (run closure-2-eco); clock-pin moves on the whole database: 2,710 violations after two passes and DRT-1231 after 2 hours 11 minutes at 47.7 GB (run eco-move); with the wires held: 0 router violations in 2 minutes at 8.2 GB (run eco-held), but sign-off found 5 end-of-line and corner markers against held wires (run signoff-eco-held) |
+| ECO route | on the whole routed database the router's incremental passes count violations among wires they may not touch and stop on pins without an access point (DRT-1231) on nets that the ECO had not touched; with the other wires held as fixed shapes the router does not judge end-of-line and corner rules against them | the route runs in a session of its own; every net that keeps its wire holds it as special shapes while the ECO's nets are routed; a check in a new session runs the router's checker round each routed net, and a net that a marker pairs with a routed one is routed again with them in the next try | hold buffers: 3,073 violations after the first pass (run closure-2-eco); clock-pin moves on the whole database: 2,710 violations after two passes and DRT-1231 after 2 hours 11 minutes at 47.7 GB (run eco-move); with the wires held: 0 router violations in 2 minutes at 8.2 GB (run eco-held), but sign-off found 5 end-of-line and corner markers against held wires (run signoff-eco-held); with the check: 5 markers after the first try, none after the second with `net9347` and `_058367_` routed again, 5.7 minutes in all, and sign-off's routing and drc checks pass (runs eco-check, signoff-eco-check) |
 | rtl check | synthesis widened register arrays into one memory word and merged equal registers, so 2,090 to 3,707 RTL registers had no partner | arrays mapped one word an element and read registers kept before synthesis | the check passes on the final netlist (run signoff-closure-2) |
 | clock-gate enable slew | no design repair between placement and global route | the repair at global route fixes it | sign-off's electrical check passes, worst slew 292.5 ps of 320 at SS (run signoff-closure-2) |
-| clock-pin slew | tree leaves not limited; then one flop hung on a leaf about 120 um away | 70 ps limit on the tree at the slow corner; the ECO moves a register clock pin more than 50 um from its leaf to the nearest leaf of the same gated clock | 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps since (the leaf's other sinks 30 to 33 ps); with the moves routed around held wires the worst pin was 30.1 ps but routing and DRC failed (run signoff-eco-held), so the moves are off and the pin is open after three attempts |
+| clock-pin slew | tree leaves not limited; then one flop hung on a leaf about 120 um away | 70 ps limit on the tree at the slow corner; the ECO moves a register clock pin more than 50 um from its leaf to the nearest leaf of the same gated clock | 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps after the tree's limit (run signoff-eco-rvt); with the moves the worst pin is 30.1 ps, first with routing and DRC markers (run signoff-eco-held), then with the ECO route's check clean (run signoff-eco-check) |
 | router violations | end-of-line keep-out between the access wires of one cell's pins on M2 | placement padding tried, with no effect | run closure-2 reached zero violations at the router's own end in its eighth pass (37,015, 4,524, 2,769 and 85 after the first four) in 198 minutes, with no antenna violation; routing, DRC and LVS pass on its final database (run signoff-closure-2) |
-| router memory | the router's memory grows with the share of a pass done, not with threads | pinned at 10 threads | 45.8 GB as the router counts it and 46.9 GB resident in run closure-2; above what a 48 GB machine leaves without swap |
+| router memory | the router's memory grows with the share of a pass done, not with threads | pinned at 10 threads | 45.8 GB as the router counts it and 46.9 GB resident in run closure-2; 46.7 GB as the router counts it and 45.6 GiB resident in run rebuild, on a 47 GB machine whose swap file stayed unused |
 | route longer than a session | the router keeps its work in memory until its end, so a stop loses every pass | the router writes its database after each pass, and `make route` goes on from the newest one under the same stamp | tried on the flow's small gcd design (63 violations in the snapshot, none after the continued route); not yet used on this design, nor in the ECO's route |
 | timing abstract | the abstract counted each output's load twice, since the model was written after the loads were set | the abstract is written without the port loads | the boundary check passes on the final database at SS, TT and FF, largest difference 5.6 ps against a 10 ps margin (run signoff-closure-2) |
 
@@ -100,30 +97,30 @@ gives each run's commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.06 GHz at SS, 0.63 V, 100 C | setup met in `func` and `shift` at SS, TT and FF: WNS +8.6 ps at SS (`u_stream_out.room` to `u_l1f.g_reader[4].load_q[2]`), +233.5 ps at TT, +307.5 ps at FF, TNS 0 | signoff-eco-rvt |
-| AXI4-Lite, fabric clocks | 530 MHz, 1.0 GHz | met within the setup figures above (sign-off reports the worst over the clocks); after the tree WNS +496.7 ps and +206.2 ps in run full-flat | signoff-eco-rvt, full-flat |
-| hold | met at every corner | +20.4 ps at SS, +13.7 ps at TT, +5.0 ps at FF in `func` and +4.2 ps in `shift` (from -9.3 ps on 10 endpoints before the ECO's swaps to RVT) | signoff-eco-rvt |
-| routing | no overflow, DRC clean | global route without overflow (21.23% of the tracks); detailed routing to the router's own end, 0 violations, 0 shorts, 0 opens, 0 antenna violations; 806,419 um of wire | closure-2, signoff-eco-rvt |
-| DRC, LVS | clean (no class of error beyond a stock block's) | DRC: no marker in a rule that stock blocks keep, on 111 of 551 windows; LVS: 0 shorts, 0 opens, every port labelled, every n-well tapped | signoff-eco-rvt |
-| clock tree | sign-off's clock limits | port skew within its limits (`core_clk` 41.2 ps of 47.15 at SS); **one register clock pin at 86.6 ps of slew at TT** (limit 60), open after three attempts; 30.1 ps with the ECO's moves, which broke routing and DRC | signoff-eco-rvt, signoff-eco-held |
-| electrical | no slew or capacitance miss, a buffer at every port | no pin over its limit at any corner, worst slew 292.5 ps of 320 at SS, every port buffered | signoff-eco-rvt |
-| testbench on RTL | all runs pass | 12 of 12 pass | signoff-eco-rvt |
-| testbench on the netlists | all runs pass | 24 of 24 (synthesized and final netlists, three random starts and all ones) with the store access check in the macro model | signoff-eco-rvt |
-| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes; rtl passes with register names kept through synthesis (24,349 of 24,351 next states proved, 2 on 64 random runs of 20,000 cycles) | signoff-eco-rvt |
-| mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 caught; survivors 28, 90 and 104 change nothing at any port or macro pin, as the verification plan shows | signoff-eco-rvt |
-| frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,111) | signoff-eco-rvt |
-| latency | `7 * line_period + C`, `C` at most 200 | `7 * 512 + 200` cycles (3,784) | signoff-eco-rvt |
-| cells | the specification's measured 125,595 (the locked limits plan 96,000) | 126,443 synthesized with register names kept, about 119,000 as the size check counts them (buffers and ties aside; bar 144,000), 135,054 on the final database | signoff-eco-rvt |
-| utilization | 54% | 53.5% on the final database (20,248 um2 of cells and 6,320 um2 of macros in a 49,650 um2 core) | signoff-eco-rvt |
-| aspect ratio | about 1.6:1, long side east-west | 1.592 (281.178 x 176.58 um core, die 285.498 x 180.90 um) | signoff-eco-rvt |
-| SLVT share | at most 25% of cells | 2.8% of 135,054 on the final database (and 61 RVT cells from the ECO) | signoff-eco-rvt |
-| no control output unknown after reset | four-state simulation | `XPROP PASS` on the final netlist | signoff-eco-rvt |
-| scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,835 flops, on the final netlist | signoff-eco-rvt |
-| RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff-eco-rvt |
-| static IR drop | 3% per rail | 1.62% on VDD (11.3 mV) and 1.40% on VSS (9.81 mV), static, at 89.36 mW of workload power at TT | signoff-eco-rvt |
-| hand-off views | timing abstract agrees with flat timing | within 5.6 ps at SS, 3.5 ps at TT and 2.5 ps at FF against a 10 ps margin | signoff-eco-rvt |
+| core clock | 1.06 GHz at SS, 0.63 V, 100 C | setup met in `func` and `shift` at SS, TT and FF: WNS +8.6 ps at SS (`u_stream_out.room` to `u_l1f.g_reader[4].load_q[2]`), +205.7 ps at TT, +269.8 ps at FF, TNS 0 | signoff-eco-check |
+| AXI4-Lite, fabric clocks | 530 MHz, 1.0 GHz | met within the setup figures above (sign-off reports the worst over the clocks); after the tree WNS +496.7 ps and +206.2 ps in run full-flat | signoff-eco-check, full-flat |
+| hold | met at every corner | +21.6 ps at SS in `func` and +21.2 ps in `shift`, +13.7 ps at TT and +5.0 ps at FF in both modes (from -9.3 ps on 10 endpoints before the ECO's swaps to RVT) | signoff-eco-check |
+| routing | no overflow, DRC clean | global route without overflow (21.23% of the tracks); detailed routing to the router's own end, 0 violations, 0 shorts, 0 opens, 0 antenna violations; 806,419 um of wire (806,214 um as sign-off counts it) | closure-2, rebuild, signoff-eco-check |
+| DRC, LVS | clean (no class of error beyond a stock block's) | DRC: no marker in a rule that stock blocks keep, on 111 of 551 windows; LVS: 0 shorts, 0 opens, every port labelled, every n-well tapped | signoff-eco-check |
+| clock tree | sign-off's clock limits | port skew within its limits (`core_clk` 41.2 ps of 47.15 at SS); register clock pins at most 30.1 ps of slew at TT (limit 60) with the ECO's two clock-pin moves (one pin at 86.6 ps without them, run signoff-eco-rvt) | signoff-eco-check |
+| electrical | no slew or capacitance miss, a buffer at every port | no pin over its limit at any corner, worst slew 292.5 ps of 320 at SS, every port buffered | signoff-eco-check |
+| testbench on RTL | all runs pass | 12 of 12 pass | signoff-eco-check |
+| testbench on the netlists | all runs pass | 24 of 24 (synthesized and final netlists, three random starts and all ones) with the store access check in the macro model | signoff-eco-check |
+| final netlist against the synthesized netlist and the RTL | proved equal | equiv passes; rtl passes with register names kept through synthesis (24,349 of 24,351 next states proved, 2 on 64 random runs of 20,000 cycles) | signoff-eco-check |
+| mutants | 26 of 30, 14 of 20 | 29 of 30 and 18 of 20 caught; survivors 28, 90 and 104 change nothing at any port or macro pin, as the verification plan shows | signoff-eco-check |
+| frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,111) | signoff-eco-check |
+| latency | `7 * line_period + C`, `C` at most 200 | `7 * 512 + 200` cycles (3,784) | signoff-eco-check |
+| cells | the specification's measured 125,595 (the locked limits plan 96,000) | 126,443 synthesized with register names kept, about 119,000 as the size check counts them (buffers and ties aside; bar 144,000), 135,054 on the final database | signoff-eco-check |
+| utilization | 54% | 53.5% on the final database (20,248 um2 of cells and 6,320 um2 of macros in a 49,650 um2 core) | signoff-eco-check |
+| aspect ratio | about 1.6:1, long side east-west | 1.592 (281.178 x 176.58 um core, die 285.498 x 180.90 um) | signoff-eco-check |
+| SLVT share | at most 25% of cells | 2.8% of 135,054 on the final database (and 61 RVT cells from the ECO) | signoff-eco-check |
+| no control output unknown after reset | four-state simulation | `XPROP PASS` on the final netlist | signoff-eco-check |
+| scan chains shift | every chain, bit-exact | `SCAN PASS`: 16 chains, 23,835 flops, on the final netlist | signoff-eco-check |
+| RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff-eco-check |
+| static IR drop | 3% per rail | 1.62% on VDD (11.3 mV) and 1.40% on VSS (9.81 mV), static, at 89.34 mW of workload power at TT | signoff-eco-check |
+| hand-off views | timing abstract agrees with flat timing | within 5.6 ps at SS, 3.5 ps at TT and 2.5 ps at FF against a 10 ps margin | signoff-eco-check |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
-| CI | passes, aims at 20 minutes | the CI service measured 21.3 minutes at commit `f7ee93b`, where its make ran the flow's synthesis twice at once; that is fixed at `fb0f080` and not yet measured there; `.ci/run` from a clean clone with an empty HOME: `ci: 4 passed, 0 failed`, 14.5 minutes at `f0b4314` on an idle machine, and passing at `9d0af5c` with one synthesis (24.1 minutes beside a sign-off run, so no time measure) | ci-time, ci-closure |
+| CI | passes, aims at 20 minutes | the CI service measured 21.3 minutes at commit `f7ee93b`, where its make ran the flow's synthesis twice at once, and 21.0 minutes at `c7d3aa5`, with that fixed; `.ci/run` from a clean clone with an empty HOME: `ci: 4 passed, 0 failed` in 9.9 minutes at `9fba045` on a newer machine of this kind beside the main flow (flow branch 594 s); since `18d85c9` the power grid check runs once a supply net, not once a mode, which saves work but not time on this machine; the service's time since then is not known here | ci-time, ci-power-grid |
 
 Open items are listed with their figures in `signoff/pending`.
 
@@ -152,18 +149,23 @@ The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` is a sign-off.
-Detailed routing of this netlist peaks at 45.8 GB with its pinned 10
-threads (run closure-2; 47.7 GB with 13 in run frozen-outline), because the
-router's memory grows with the share of a pass done. The ECO's route, which
-holds every other wire, peaked at 8.2 GB (run eco-held); on the whole
-database it had reached 47.7 GB (run eco-move).
+Detailed routing of this netlist peaks at 45.8 to 46.7 GB as the router
+counts it with its pinned 10 threads (runs closure-2 and rebuild; 47.7 GB
+with 13 in run frozen-outline), because the router's memory grows with the
+share of a pass done. The ECO's route, which holds every other wire,
+peaked at 8.3 GB (runs eco-held and eco-check); on the whole database it
+had reached 47.7 GB (run eco-move).
 `make signoff` therefore needs a machine of 48 GB with at least 8 GB of
-swap, or 56 GB of memory; the runs here had a 64 GB swap file beside 47 GB
-and used up to 5.8 GB of it.
-From a clean checkout it takes an estimated 8 hours on 15 cores, summed
-from the stage times and not measured in one run: the detailed route alone
-took 211 minutes in run closure-2, and the sign-off run with the views
-beside it 53 minutes in runs signoff-closure-2 and signoff-eco-rvt.
+swap, or 56 GB of memory. Run rebuild, on a machine with 47 GB and a 64 GB
+swap file, used none of the swap (45.6 GiB resident at its peak); earlier
+runs on the same kind of machine used up to 5.8 GB of it.
+From a clean checkout, run rebuild reached the routed database in 2 hours
+51 minutes on 15 cores (the detailed route 127 minutes of it), and the ECO,
+the final stages and the sign-off run with the views beside it took about
+another 50 minutes (runs eco-check and signoff-eco-check, in two calls of
+make with a stop between them, so not measured as one run); on the
+machines of earlier sessions the detailed route alone took 211 minutes
+(run closure-2).
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
@@ -173,7 +175,7 @@ does not apply.
 |---|---|
 | `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement with the early sign-off run and the floorplan check (`.ci/run` calls it) |
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); by default the repair keeps threshold swaps alone (LVT to SLVT for setup, to RVT for hold), which keep every wire; `ECO_CLOCK_MOVES=1` moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock, and `ECO_HOLD=1` adds hold buffers, both routed while every other net holds its wire as fixed special shapes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); the repair makes threshold swaps (LVT to SLVT for setup, to RVT for hold), which keep every wire, and moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock (`ECO_CLOCK_MOVES=0` leaves the moves out); `ECO_HOLD=1` adds hold buffers; the moved and added nets are routed while every other net holds its wire as fixed special shapes, and a check in a session of its own (`flow/eco/check.tcl`) reads the router's checker round each routed net and has the route tried again with any net that a marker pairs with a routed one |
 | `make views` | hand-off views of the final database under `build/views` (see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run (`SIGNOFF_ARGS=--record` keeps its figures), the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check), and the hand-off views with their boundary check |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
