@@ -47,3 +47,12 @@ exited with 1 after 14 s.
 
 Not measured: ``.ci/run`` on an idle machine, and on the CI service after
 this change.
+
+After the change
+----------------
+
+``.ci/run`` from a clean clone of ``2054771`` with an empty ``HOME``
+passed (``ci: 4 passed, 0 failed``) in 12.5 minutes, beside a sign-off
+run of 12 threads (``--release``), so not as a time measure: the tool
+reports ended 93 s after placement and the early run 187 s after it, and
+the flow branch took 751 s.

@@ -181,6 +181,24 @@ does not apply.
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
 | `python3 scripts/store_tables.py` | regenerates the store slot tables |
 
+## Release 1.1
+
+Release 1.1 is the signed-off design, tagged `v1.1`.
+Its design is the final database of run eco-check, which `make signoff`
+rebuilds from a clean checkout (runs rebuild, eco-check and
+signoff-eco-check), with the ECO's 75 threshold swaps and two clock-pin
+moves. Its whole sign-off run is run signoff-eco-check (commit `08fa4ab`,
+`SIGNOFF PASS`, 28 checks passed), and `signoff run signoff/eaw.toml
+--release` on the same database ended `SIGNOFF PASS` with 29 checks
+passed, the record check among them (20 of 20 figures within their
+tolerance of `runs/signoff.csv`; run release-1.1).
+The hand-off views (GDS, LEF, netlists, SPEF, Liberty and SDC at SS, TT
+and FF) are built by `make signoff` under `build/views` and are not
+committed; their boundary check passed against flat timing within 5.6 ps.
+The pending rows `high_contrast_wrap` and `horizontal_update_weights` (the
+design review's DR-14 and DR-15) and `cells_planned` stand with the frozen
+RTL; no check fails on them.
+
 ## Release 1.0
 
 Release 1.0 is commit `a3e3394`, tagged `v1.0`.
