@@ -351,9 +351,10 @@ constants switch off; the project excludes nothing of its own.
 Open items
 ----------
 
-``signoff/pending`` lists each run that fails on the RTL as it stands, one
-row a run, with the key ``eaw:bench:test=NAME`` and the reason; on this
-version no run fails.
+``tb/pending``, the project's one list of open items (a narrowing of the
+locked list), lists each run that fails on the RTL as it stands, one row a
+run, with the key ``eaw:bench:test=NAME`` and the reason; on this version no
+run fails.
 
 The following rules are not checked by any run:
 

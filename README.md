@@ -41,7 +41,7 @@ boundary check of the hand-off views passed beside it.
   checks (floorplan, scan shift through all 16 chains, four-state check)
   pass, and the hand-off views agree with flat timing within 5.6 ps.
 
-Three rows stay in `signoff/pending`, none of them judged by a failing
+Three rows stay in `tb/pending`, none of them judged by a failing
 check: `high_contrast_wrap` and `horizontal_update_weights` (the design
 review's DR-14 and DR-15, kept with the frozen RTL) and `cells_planned`
 (the planned size against the measured one).
@@ -122,7 +122,7 @@ gives each run's commit.
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
 | CI | passes, aims at 20 minutes | the CI service measured 21.3 minutes at commit `f7ee93b`, where its make ran the flow's synthesis twice at once, and 21.0 minutes at `c7d3aa5`, with that fixed; `.ci/run` from a clean clone with an empty HOME: `ci: 4 passed, 0 failed` in 9.9 minutes at `9fba045` on a newer machine of this kind beside the main flow (flow branch 594 s); since `18d85c9` the power grid check runs once a supply net, not once a mode, which saves work but not time on this machine; the service's time since then is not known here | ci-time, ci-power-grid |
 
-Open items are listed with their figures in `signoff/pending`.
+Open items are listed with their figures in `tb/pending`.
 
 ## Layout of the repository
 
