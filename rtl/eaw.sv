@@ -617,6 +617,7 @@ module eaw
   logic [63:0] l1f_m1_rd;
 
   eaw_linestore #(
+    .RD_DEEP(6'b010110),
     .CHANNELS(L1F_CHANNELS),
     .READERS(L1F_READERS),
     .CH_WORDS(L1F_CH_WORDS),
@@ -664,6 +665,7 @@ module eaw
   logic [63:0] l1d_m1_rd;
 
   eaw_linestore #(
+    .RD_DEEP(3'b011),
     .CHANNELS(L1D_CHANNELS),
     .READERS(L1D_READERS),
     .CH_WORDS(L1D_CH_WORDS),
@@ -711,9 +713,9 @@ module eaw
   logic [63:0] l1i_m1_rd;
 
   eaw_linestore #(
+    .RD_DEEP(5'b00111),
     .CHANNELS(L1I_CHANNELS),
     .READERS(L1I_READERS),
-    .ROW_DEPTH(2),
     .CH_WORDS(L1I_CH_WORDS),
     .CH_BASE(L1I_CH_BASE),
     .CH_ROW(L1I_CH_ROW),
@@ -759,6 +761,7 @@ module eaw
   logic [63:0] l23_m1_rd;
 
   eaw_linestore #(
+    .RD_DEEP(13'b1011001111111),
     .CHANNELS(L23_CHANNELS),
     .READERS(L23_READERS),
     .CH_WORDS(L23_CH_WORDS),

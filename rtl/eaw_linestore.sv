@@ -3,7 +3,7 @@ module eaw_linestore #(
   parameter int MACROS = 2,
   parameter int CHANNELS = 1,
   parameter int READERS = 1,
-  parameter int ROW_DEPTH = 3,
+  parameter logic [READERS-1:0] RD_DEEP = '0,
   parameter logic [CHANNELS*16-1:0] CH_WORDS = '0,
   parameter logic [CHANNELS*16-1:0] CH_BASE = '0,
   parameter logic [CHANNELS*16-1:0] CH_ROW = '0,
@@ -367,9 +367,10 @@ module eaw_linestore #(
     localparam int PHASE = int'(RD_PHASE[16*r +: 16]);
     localparam int PTR_BITS = $clog2(WORDS) + 2;
     localparam int INDEX_BITS = $clog2(WORDS / MACROS);
-    // words a reader holds; the last reader of a row buffer may keep fewer, to
-    // keep the vertical step short
-    localparam int DEPTH = int'(CH_ROW[16*CHANNEL +: 16]) != 0 && r == last_reader(CHANNEL) ? ROW_DEPTH : 3;
+    // a reader whose pops can outrun its slots keeps a third word. with two,
+    // word k always lands in buffer k mod 2, the buffer of its macro
+    localparam int DEPTH = RD_DEEP[r] ? 3 : 2;
+    localparam bit BOUND = DEPTH == 2 && MACROS > 1;
 
     logic [PTR_BITS-1:0]                    fetch;
     logic [LANE_BITS-1:0]                   lane;
@@ -384,8 +385,8 @@ module eaw_linestore #(
     logic                                   written;
     logic [DEPTH-1:0]                       load_q;
     logic [DEPTH-1:0]                       load_d;
-    logic [DEPTH-1:0]                       from1_q;
     logic [DEPTH*64-1:0]                    buffer;
+    logic [1:0]                             first;
 
     always_comb begin
       count = '0;
@@ -419,13 +420,15 @@ module eaw_linestore #(
       end
     end
 
+    assign first = BOUND ? 2'(rd_start[r][LANE_BITS]) : 2'd0;
+
     // a reader starts at rd_start, which is stable while the level is high
     always_ff @(posedge tick_clk) begin
       if (rst || clear_q) begin
         fetch <= PTR_BITS'(rd_start[r] >> LANE_BITS);
         lane <= rd_start[r][LANE_BITS-1:0];
-        tail <= '0;
-        head <= '0;
+        tail <= first;
+        head <= first;
         state <= {DEPTH{EMPTY}};
       end else begin
         fetch <= fetch + PTR_BITS'(rd_go[r]);
@@ -436,41 +439,68 @@ module eaw_linestore #(
       end
     end
 
-    // capture target of each macro's read for this reader
-    logic [1:0] target_q [2];
-    always_ff @(posedge tick_clk) begin
-      if (rd_go[r]) target_q[rd_macro[r]] <= tail;
-    end
-
-    for (genvar i = 0; i < DEPTH; i++) begin : g_buffer
-      logic        buffer_clk;
-      logic [63:0] word_q;
-
-      assign load_d[i] = (fire[0] && select_q[0][r] && target_q[0] == 2'(i))
-                         || (MACROS > 1 && fire[1] && select_q[1][r] && target_q[1] == 2'(i));
-
-      eaw_clock_gate u_gate (
-        .clk     (core_clk),
-        .en      (load_q[i]),
-        .test_en (test_mode),
-        .gclk    (buffer_clk)
-      );
-
-      always_ff @(posedge buffer_clk) begin
-        word_q <= from1_q[i] ? macro_rd[1] : macro_rd[0];
-      end
-
-      assign buffer[64*i +: 64] = word_q;
-    end
-
     always_ff @(posedge core_clk) begin
       if (rst) begin
         load_q <= '0;
       end else begin
         load_q <= load_d;
       end
-      for (int i = 0; i < DEPTH; i++) begin
-        from1_q[i] <= MACROS > 1 && fire[1] && select_q[1][r] && target_q[1] == 2'(i);
+    end
+
+    if (BOUND) begin : g_bound
+      for (genvar i = 0; i < DEPTH; i++) begin : g_buffer
+        logic        buffer_clk;
+        logic [63:0] word_q;
+
+        assign load_d[i] = fire[i] && select_q[i][r];
+
+        eaw_clock_gate u_gate (
+          .clk     (core_clk),
+          .en      (load_q[i]),
+          .test_en (test_mode),
+          .gclk    (buffer_clk)
+        );
+
+        always_ff @(posedge buffer_clk) begin
+          word_q <= macro_rd[i];
+        end
+
+        assign buffer[64*i +: 64] = word_q;
+      end
+    end else begin : g_ring
+      logic [1:0]       target_q [2];
+      logic [DEPTH-1:0] from1_q;
+
+      // capture target of each macro's read for this reader
+      always_ff @(posedge tick_clk) begin
+        if (rd_go[r]) target_q[rd_macro[r]] <= tail;
+      end
+
+      always_ff @(posedge core_clk) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          from1_q[i] <= MACROS > 1 && fire[1] && select_q[1][r] && target_q[1] == 2'(i);
+        end
+      end
+
+      for (genvar i = 0; i < DEPTH; i++) begin : g_buffer
+        logic        buffer_clk;
+        logic [63:0] word_q;
+
+        assign load_d[i] = (fire[0] && select_q[0][r] && target_q[0] == 2'(i))
+                           || (MACROS > 1 && fire[1] && select_q[1][r] && target_q[1] == 2'(i));
+
+        eaw_clock_gate u_gate (
+          .clk     (core_clk),
+          .en      (load_q[i]),
+          .test_en (test_mode),
+          .gclk    (buffer_clk)
+        );
+
+        always_ff @(posedge buffer_clk) begin
+          word_q <= from1_q[i] ? macro_rd[1] : macro_rd[0];
+        end
+
+        assign buffer[64*i +: 64] = word_q;
       end
     end
 
