@@ -618,6 +618,7 @@ module eaw
 
   eaw_linestore #(
     .RD_DEEP(6'b010110),
+    .WR_IN_PLACE('1),
     .CHANNELS(L1F_CHANNELS),
     .READERS(L1F_READERS),
     .CH_WORDS(L1F_CH_WORDS),
@@ -666,6 +667,7 @@ module eaw
 
   eaw_linestore #(
     .RD_DEEP(3'b011),
+    .WR_IN_PLACE('1),
     .CHANNELS(L1D_CHANNELS),
     .READERS(L1D_READERS),
     .CH_WORDS(L1D_CH_WORDS),
@@ -714,6 +716,7 @@ module eaw
 
   eaw_linestore #(
     .RD_DEEP(5'b00111),
+    .WR_IN_PLACE('1),
     .CHANNELS(L1I_CHANNELS),
     .READERS(L1I_READERS),
     .CH_WORDS(L1I_CH_WORDS),

@@ -4,6 +4,7 @@ module eaw_linestore #(
   parameter int CHANNELS = 1,
   parameter int READERS = 1,
   parameter logic [READERS-1:0] RD_DEEP = '0,
+  parameter logic [CHANNELS-1:0] WR_IN_PLACE = '0,
   parameter logic [CHANNELS*16-1:0] CH_WORDS = '0,
   parameter logic [CHANNELS*16-1:0] CH_BASE = '0,
   parameter logic [CHANNELS*16-1:0] CH_ROW = '0,
@@ -291,11 +292,11 @@ module eaw_linestore #(
     logic [LANE_BITS-1:0]              lane;
     logic [1:0]                        pending;
     logic                              complete;
-    logic [LANES-2:0][SAMPLE_BITS-1:0] pack;
+    logic                              filling;
     logic [1:0][63:0]                  word_q;
-    logic [1:0]                        word_clk;
 
     assign complete = wr_valid[c] && lane == LANE_BITS'(LANES - 1);
+    assign filling = issued[0] ^ pending[0];
 
     assign wr_go[c] = pending != 2'd0 && slot_hit(slot_next, RATE, PHASE)
                       && (MACROS == 1 || slot_macro(slot_next, RATE, PHASE) == issued[0]);
@@ -316,35 +317,68 @@ module eaw_linestore #(
       end
     end
 
-    // packing
-    for (genvar l = 0; l < LANES - 1; l++) begin : g_lane
-      logic                   lane_clk;
-      logic [SAMPLE_BITS-1:0] sample_q;
+    // a writer whose older word always leaves before the next word begins
+    // packs its samples in place
+    if (WR_IN_PLACE[c]) begin : g_in_place
+      for (genvar k = 0; k < 2; k++) begin : g_word
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
+          logic lane_clk;
 
-      eaw_clock_gate u_gate (
-        .clk     (core_clk),
-        .en      (adv && wr_valid[c] && lane == LANE_BITS'(l)),
-        .test_en (test_mode),
-        .gclk    (lane_clk)
-      );
+          eaw_clock_gate u_gate (
+            .clk     (core_clk),
+            .en      (adv && wr_valid[c] && lane == LANE_BITS'(l) && filling == 1'(k)),
+            .test_en (test_mode),
+            .gclk    (lane_clk)
+          );
 
-      always_ff @(posedge lane_clk) begin
-        sample_q <= wr_data[c];
+          always_ff @(posedge lane_clk) begin
+            word_q[k][SAMPLE_BITS*l +: SAMPLE_BITS] <= wr_data[c];
+          end
+        end
       end
 
-      assign pack[l] = sample_q;
-    end
+`ifndef SYNTHESIS
+      always @(posedge core_clk) begin
+        if (!rst && adv) begin
+          assert (!(wr_valid[c] && lane == '0 && pending == 2'd2 && !wr_go[c]))
+            else $error("eaw_linestore: channel %0d begins a word while both words wait for their slots", c);
+        end
+      end
+`endif
+    end else begin : g_packed
+      logic [LANES-2:0][SAMPLE_BITS-1:0] pack;
 
-    for (genvar k = 0; k < 2; k++) begin : g_word
-      eaw_clock_gate u_word_gate (
-        .clk     (core_clk),
-        .en      (adv && complete && ((issued[0] ^ 1'(pending)) == 1'(k))),
-        .test_en (test_mode),
-        .gclk    (word_clk[k])
-      );
+      for (genvar l = 0; l < LANES - 1; l++) begin : g_lane
+        logic                   lane_clk;
+        logic [SAMPLE_BITS-1:0] sample_q;
 
-      always_ff @(posedge word_clk[k]) begin
-        word_q[k] <= {wr_data[c], pack};
+        eaw_clock_gate u_gate (
+          .clk     (core_clk),
+          .en      (adv && wr_valid[c] && lane == LANE_BITS'(l)),
+          .test_en (test_mode),
+          .gclk    (lane_clk)
+        );
+
+        always_ff @(posedge lane_clk) begin
+          sample_q <= wr_data[c];
+        end
+
+        assign pack[l] = sample_q;
+      end
+
+      for (genvar k = 0; k < 2; k++) begin : g_word
+        logic word_clk;
+
+        eaw_clock_gate u_word_gate (
+          .clk     (core_clk),
+          .en      (adv && complete && filling == 1'(k)),
+          .test_en (test_mode),
+          .gclk    (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+          word_q[k] <= {wr_data[c], pack};
+        end
       end
     end
 

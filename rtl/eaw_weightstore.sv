@@ -21,6 +21,7 @@ module eaw_weightstore (
 
   // one macro, eight weights a word, every reader starts at the row start
   eaw_linestore #(
+    .WR_IN_PLACE('1),
     .SAMPLE_BITS (8),
     .MACROS      (1),
     .CHANNELS    (eaw_store_pkg::WT_CHANNELS),
