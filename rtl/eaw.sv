@@ -310,6 +310,26 @@ module eaw
   logic rebuilt_ll1_valid;
   tok_t rebuilt_ll1_tok;
 
+  // active weight tables, one copy for the forward and inverse units
+  logic [8*WEIGHT_DEPTH-1:0] active_table1;
+  logic [8*WEIGHT_DEPTH-1:0] active_table2;
+  logic [8*WEIGHT_DEPTH-1:0] active_table3;
+  logic [11:0]               active_shift;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      active_table1 <= '0;
+      active_table2 <= '0;
+      active_table3 <= '0;
+      active_shift <= '0;
+    end else if (cfg_load) begin
+      active_table1 <= shadow_table1;
+      active_table2 <= shadow_table2;
+      active_table3 <= shadow_table3;
+      active_shift <= shadow_shift;
+    end
+  end
+
   // level-1 forward
   eaw_fwd_l1 #(
     .WEIGHT_DEPTH(WEIGHT_DEPTH)
@@ -319,9 +339,8 @@ module eaw
     .adv(adv),
     .stripe_start(stripe_start),
     .test_mode(test_mode),
-    .cfg_load(cfg_load),
-    .cfg_table(shadow_table1),
-    .cfg_shift(shadow_shift[3:0]),
+    .weight_table(active_table1),
+    .weight_shift(active_shift[3:0]),
     .act_width(act_width),
     .in_valid(l1_valid),
     .in_tok(l1_tok),
@@ -366,9 +385,8 @@ module eaw
     .stripe_start(stripe_start),
     .tick_phase(tick_phase),
     .test_mode(test_mode),
-    .cfg_load(cfg_load),
-    .cfg_table({shadow_table3, shadow_table2}),
-    .cfg_shift(shadow_shift[11:4]),
+    .weight_table({active_table3, active_table2}),
+    .weight_shift(active_shift[11:4]),
     .act_width(act_width),
     .ll1_valid(ll1_valid),
     .ll1_tok(ll1_tok),
@@ -444,9 +462,8 @@ module eaw
     .cfg_load(cfg_load),
     .shadow_gain(shadow_gain),
     .shadow_thr(shadow_thr),
-    .shadow_shift(shadow_shift),
-    .shadow_table2(shadow_table2),
-    .shadow_table3(shadow_table3),
+    .weight_shift(active_shift[11:4]),
+    .weight_table({active_table3, active_table2}),
     .act_width(act_width),
     .act_height(act_height),
     .inv2_job(inv2_job),
@@ -527,8 +544,8 @@ module eaw
     .cfg_load(cfg_load),
     .shadow_gain(shadow_gain),
     .shadow_thr(shadow_thr),
-    .shadow_shift(shadow_shift),
-    .shadow_table1(shadow_table1),
+    .weight_shift(active_shift[3:0]),
+    .weight_table(active_table1),
     .act_width(act_width),
     .act_height(act_height),
     .inv1_job(inv1_job),

@@ -9,9 +9,8 @@ module eaw_fwd_l1
   input  logic                      stripe_start,
   input  logic                      test_mode,
 
-  input  logic                      cfg_load,
-  input  logic [WEIGHT_DEPTH*8-1:0] cfg_table,
-  input  logic [3:0]                cfg_shift,
+  input  logic [WEIGHT_DEPTH*8-1:0] weight_table,
+  input  logic [3:0]                weight_shift,
   input  logic [9:0]                act_width,
 
   input  logic                      in_valid,
@@ -83,12 +82,9 @@ module eaw_fwd_l1
   logic [7:0]  lookup_w [PORTS];
 
   eaw_weight #(.DEPTH(WEIGHT_DEPTH), .LEVELS(1), .PORTS(PORTS)) u_weight (
-    .clk      (core_clk),
-    .gclk     (gclk),
-    .cfg_load (cfg_load),
-    .cfg_table(cfg_table),
-    .cfg_shift(cfg_shift),
-    .rst      (rst),
+    .gclk        (gclk),
+    .active_table(weight_table),
+    .active_shift(weight_shift),
     .kind     (lookup_kind),
     .p        (lookup_p),
     .q        (lookup_q),

@@ -10,9 +10,8 @@ module eaw_fwd_l23
   input  logic [1:0]                  tick_phase,
   input  logic                        test_mode,
 
-  input  logic                        cfg_load,
-  input  logic [2*WEIGHT_DEPTH*8-1:0] cfg_table,
-  input  logic [7:0]                  cfg_shift,
+  input  logic [2*WEIGHT_DEPTH*8-1:0] weight_table,
+  input  logic [7:0]                  weight_shift,
   input  logic [9:0]                  act_width,
 
   input  logic                        ll1_valid,
@@ -117,12 +116,9 @@ module eaw_fwd_l23
   logic [7:0]  lookup_w [PORTS];
 
   eaw_weight #(.DEPTH(WEIGHT_DEPTH), .LEVELS(2), .PORTS(PORTS)) u_weight (
-    .clk      (core_clk),
-    .gclk     (gclk),
-    .cfg_load (cfg_load),
-    .cfg_table(cfg_table),
-    .cfg_shift(cfg_shift),
-    .rst      (rst),
+    .gclk        (gclk),
+    .active_table(weight_table),
+    .active_shift(weight_shift),
     .kind     (lookup_kind),
     .p        (lookup_p),
     .q        (lookup_q),

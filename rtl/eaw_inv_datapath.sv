@@ -12,9 +12,8 @@ module eaw_inv_datapath
   input  logic rst,
   input  logic stripe_start,
 
-  input  logic cfg_load,
-  input  logic [LEVELS*WEIGHT_DEPTH*8-1:0] cfg_table,
-  input  logic [LEVELS*4-1:0] cfg_shift,
+  input  logic [LEVELS*WEIGHT_DEPTH*8-1:0] weight_table,
+  input  logic [LEVELS*4-1:0] weight_shift,
 
   input  logic entry_valid,
   input  logic entry_fin,
@@ -103,12 +102,9 @@ module eaw_inv_datapath
     .LEVELS(LEVELS),
     .PORTS(4)
   ) u_weight (
-    .clk(clk),
     .gclk(gclk),
-    .cfg_load(cfg_load),
-    .cfg_table(cfg_table),
-    .cfg_shift(cfg_shift),
-    .rst(rst),
+    .active_table(weight_table),
+    .active_shift(weight_shift),
     .kind(lookup_kind),
     .p(lookup_p),
     .q(lookup_q),

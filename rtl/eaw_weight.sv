@@ -3,12 +3,9 @@ module eaw_weight #(
   parameter int LEVELS = 1,
   parameter int PORTS = 2
 ) (
-  input  logic clk,
   input  logic gclk,
-  input  logic rst,
-  input  logic cfg_load,
-  input  logic [LEVELS*DEPTH*8-1:0] cfg_table,
-  input  logic [LEVELS*4-1:0] cfg_shift,
+  input  logic [LEVELS*DEPTH*8-1:0] active_table,
+  input  logic [LEVELS*4-1:0] active_shift,
   input  logic [1:0] kind [PORTS],
   input  logic [15:0] p [PORTS],
   input  logic [15:0] q [PORTS],
@@ -19,20 +16,6 @@ module eaw_weight #(
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int SPAN = 2 ** INDEX_W;
   localparam int LEVEL_W = LEVELS > 1 ? $clog2(LEVELS) : 1;
-
-  logic [LEVELS*DEPTH*8-1:0] active_table;
-  logic [LEVELS*4-1:0] active_shift;
-
-  // active tables
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active_table <= '0;
-      active_shift <= '0;
-    end else if (cfg_load) begin
-      active_table <= cfg_table;
-      active_shift <= cfg_shift;
-    end
-  end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic signed_operands;
