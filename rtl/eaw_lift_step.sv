@@ -44,12 +44,9 @@ module eaw_lift_step #(
   logic [15:0] b_term;
   logic [23:0] row_x;
   logic [23:0] row_b;
-  logic [23:0] row_7;
-  logic [23:0] row_6;
+  logic [23:0] row_top;
   logic [23:0] level_1_sum;
   logic [23:0] level_1_carry;
-  logic [23:0] level_2_sum;
-  logic [23:0] level_2_carry;
 
   logic valid_2;
   logic [TAG_W-1:0] tag_2;
@@ -57,13 +54,10 @@ module eaw_lift_step #(
   logic [23:0] partial_sum_2;
   logic [23:0] partial_carry_2;
 
-  logic [23:0] delta_wide_2;
-  logic [23:0] row_5;
-  logic [23:0] row_4;
+  logic [23:0] upper_multiple [4];
+  logic [23:0] row_upper;
   logic [23:0] level_3_sum;
   logic [23:0] level_3_carry;
-  logic [23:0] level_4_sum;
-  logic [23:0] level_4_carry;
   logic [19:0] delta_triple;
 
   logic valid_3;
@@ -75,11 +69,11 @@ module eaw_lift_step #(
 
   logic [23:0] multiple [4];
   logic [23:0] row_2;
-  logic [23:0] early_sum [4];
-  logic [23:0] early_carry [4];
-  logic [23:0] last_sum [4];
-  logic [23:0] last_carry [4];
-  logic [23:0] total [4];
+  logic [23:0] base_sum;
+  logic [23:0] base_carry;
+  logic [23:0] base;
+  logic [23:0] late_row;
+  logic [23:0] total_late;
   logic [15:0] result;
 
   function automatic logic [47:0] compress(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
@@ -122,7 +116,7 @@ module eaw_lift_step #(
     delta_1 <= delta;
   end
 
-  // second stage: rows of x, b, r[7] and r[6]
+  // second stage: rows of x, b and r[7:6]
   // every form is y = (x * 256 +- b * 2^k + c + r * delta)[23:8], a predict
   // scaled by 2 (k = 8) and an update not (k = 7). a subtracting form negates
   // b and delta, and its constant c turns the floor into a ceiling.
@@ -130,43 +124,41 @@ module eaw_lift_step #(
   assign b_term = negate_1 ? ~b_1 : b_1;
   assign row_x = {x_1, negate_1 ? 8'hff : 8'h80};
   assign row_b = update_1 ? {b_term[15], b_term, 7'd0} : {b_term, negate_1 ? 8'h7f : 8'h00};
-  assign row_7 = ratio_top[1] ? delta_wide_1 << 7 : 24'd0;
-  assign row_6 = ratio_top[0] ? delta_wide_1 << 6 : 24'd0;
 
-  assign {level_1_carry, level_1_sum} = compress(row_x, row_b, row_7);
-  assign {level_2_carry, level_2_sum} = compress(level_1_sum, level_1_carry, row_6);
+  // r is at most 128, so r[7] and r[6] are never both set and share a row
+  assign row_top = ratio_top[1] ? delta_wide_1 << 7 : ratio_top[0] ? delta_wide_1 << 6 : 24'd0;
+
+  assign {level_1_carry, level_1_sum} = compress(row_x, row_b, row_top);
 
   always_ff @(posedge clk) begin
     valid_2 <= valid_1;
     tag_2 <= tag_1;
     delta_2 <= delta_1;
-    partial_sum_2 <= level_2_sum;
-    partial_carry_2 <= level_2_carry;
+    partial_sum_2 <= level_1_sum;
+    partial_carry_2 <= level_1_carry;
   end
 
-  // third stage: rows of r[5] and r[4], triple of delta
-  assign delta_wide_2 = {{6{delta_2[17]}}, delta_2};
-  assign row_5 = ratio_upper[1] ? delta_wide_2 << 5 : 24'd0;
-  assign row_4 = ratio_upper[0] ? delta_wide_2 << 4 : 24'd0;
-
-  assign {level_3_carry, level_3_sum} = compress(partial_sum_2, partial_carry_2, row_5);
-  assign {level_4_carry, level_4_sum} = compress(level_3_sum, level_3_carry, row_4);
-
+  // third stage: row of r[5:4], one multiple of delta
   assign delta_triple = {{2{delta_2[17]}}, delta_2} + {delta_2[17], delta_2, 1'b0};
+
+  assign upper_multiple[0] = 24'd0;
+  assign upper_multiple[1] = {{6{delta_2[17]}}, delta_2};
+  assign upper_multiple[2] = {{5{delta_2[17]}}, delta_2, 1'b0};
+  assign upper_multiple[3] = {{4{delta_triple[19]}}, delta_triple};
+  assign row_upper = upper_multiple[ratio_upper] << 4;
+
+  assign {level_3_carry, level_3_sum} = compress(partial_sum_2, partial_carry_2, row_upper);
 
   always_ff @(posedge clk) begin
     valid_3 <= valid_2;
     tag_3 <= tag_2;
     delta_3 <= delta_2;
     delta_triple_3 <= delta_triple;
-    partial_sum_3 <= level_4_sum;
-    partial_carry_3 <= level_4_carry;
+    partial_sum_3 <= level_3_sum;
+    partial_carry_3 <= level_3_carry;
   end
 
-  // fourth stage: row of r[3:2], then one total for each value of r[1:0]
-  // r[1:0] settles late, so it only selects one of four finished totals.
-  // the registered rows are compressed first, so that the row of r[3:2]
-  // passes a single compressor level before the adders.
+  // fourth stage: rows of r[3:2] and r[1:0]
   assign multiple[0] = 24'd0;
   assign multiple[1] = {{6{delta_3[17]}}, delta_3};
   assign multiple[2] = {{5{delta_3[17]}}, delta_3, 1'b0};
@@ -179,24 +171,20 @@ module eaw_lift_step #(
     end
   end
 
-  assign early_sum[0] = partial_sum_3;
-  assign early_carry[0] = partial_carry_3;
-
-  for (genvar low = 1; low < 4; low++) begin : g_early
-    assign {early_carry[low], early_sum[low]} = compress(partial_sum_3, partial_carry_3, multiple[low]);
-  end
-
-  for (genvar low = 0; low < 4; low++) begin : g_total
-    assign {last_carry[low], last_sum[low]} = compress(early_sum[low], early_carry[low], row_2);
-    assign total[low] = last_sum[low] + last_carry[low];
-  end
+  // the registered rows and the row of r[3:2] are added first, so that the
+  // late r[1:0] passes only the select of its multiple and one adder
+  assign {base_carry, base_sum} = compress(partial_sum_3, partial_carry_3, row_2);
+  assign base = base_sum + base_carry;
 
   always_comb begin
-    result = 16'd0;
+    late_row = 24'd0;
     for (int low = 0; low < 4; low++) begin
-      result = result | (bottom_select[low] ? total[low][23:8] : 16'd0);
+      late_row = late_row | (bottom_select[low] ? multiple[low] : 24'd0);
     end
   end
+
+  assign total_late = base + late_row;
+  assign result = total_late[23:8];
 
   always_ff @(posedge clk) begin
     out_valid <= valid_3;
