@@ -316,13 +316,22 @@ module eaw
   logic [8*WEIGHT_DEPTH-1:0] active_table3;
   logic [11:0]               active_shift;
 
-  always_ff @(posedge core_clk) begin
+  logic table_clk;
+
+  eaw_clock_gate u_table_gate (
+    .clk     (core_clk),
+    .en      (cfg_load || core_rst),
+    .test_en (test_mode),
+    .gclk    (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (core_rst) begin
       active_table1 <= '0;
       active_table2 <= '0;
       active_table3 <= '0;
       active_shift <= '0;
-    end else if (cfg_load) begin
+    end else begin
       active_table1 <= shadow_table1;
       active_table2 <= shadow_table2;
       active_table3 <= shadow_table3;
@@ -634,7 +643,7 @@ module eaw
   logic [63:0] l1f_m1_rd;
 
   eaw_linestore #(
-    .RD_DEEP(6'b010110),
+    .RD_DEEP(L1F_RD_DEEP),
     .WR_IN_PLACE('1),
     .CHANNELS(L1F_CHANNELS),
     .READERS(L1F_READERS),
@@ -683,7 +692,7 @@ module eaw
   logic [63:0] l1d_m1_rd;
 
   eaw_linestore #(
-    .RD_DEEP(3'b011),
+    .RD_DEEP(L1D_RD_DEEP),
     .WR_IN_PLACE('1),
     .CHANNELS(L1D_CHANNELS),
     .READERS(L1D_READERS),
@@ -732,7 +741,7 @@ module eaw
   logic [63:0] l1i_m1_rd;
 
   eaw_linestore #(
-    .RD_DEEP(5'b00111),
+    .RD_DEEP(L1I_RD_DEEP),
     .WR_IN_PLACE('1),
     .CHANNELS(L1I_CHANNELS),
     .READERS(L1I_READERS),
@@ -781,7 +790,7 @@ module eaw
   logic [63:0] l23_m1_rd;
 
   eaw_linestore #(
-    .RD_DEEP(13'b1011001111111),
+    .RD_DEEP(L23_RD_DEEP),
     .CHANNELS(L23_CHANNELS),
     .READERS(L23_READERS),
     .CH_WORDS(L23_CH_WORDS),

@@ -2,7 +2,7 @@ module eaw_inv_l1
   import eaw_pkg::*;
 #(
   parameter int WEIGHT_DEPTH = 32,
-  parameter int LL1_QUEUE_DEPTH = 16
+  parameter int LL1_QUEUE_DEPTH = 2
 ) (
   input  logic core_clk,
   input  logic rst,
@@ -86,7 +86,16 @@ module eaw_inv_l1
   logic [15:0] thr_lh;
   logic [15:0] thr_hh;
 
-  always_ff @(posedge core_clk) begin
+  logic band_clk;
+
+  eaw_clock_gate u_band_gate (
+    .clk(core_clk),
+    .en(cfg_load || rst),
+    .test_en(test_mode),
+    .gclk(band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
     if (rst) begin
       gain_hl <= '0;
       gain_lh <= '0;
@@ -94,7 +103,7 @@ module eaw_inv_l1
       thr_hl <= '0;
       thr_lh <= '0;
       thr_hh <= '0;
-    end else if (cfg_load) begin
+    end else begin
       gain_hl <= shadow_gain[10*BAND_HL1 +: 10];
       gain_lh <= shadow_gain[10*BAND_LH1 +: 10];
       gain_hh <= shadow_gain[10*BAND_HH1 +: 10];

@@ -2,9 +2,9 @@ module eaw_inv_l23
   import eaw_pkg::*;
 #(
   parameter int WEIGHT_DEPTH = 32,
-  parameter int LL2_QUEUE_DEPTH = 4,
-  parameter int APPROX3_QUEUE_DEPTH = 4,
-  parameter int DETAIL3_QUEUE_DEPTH = 8
+  parameter int LL2_QUEUE_DEPTH = 2,
+  parameter int APPROX3_QUEUE_DEPTH = 2,
+  parameter int DETAIL3_QUEUE_DEPTH = 4
 ) (
   input  logic core_clk,
   input  logic rst,
@@ -124,7 +124,16 @@ module eaw_inv_l23
   logic [15:0] thr_lh [2];
   logic [15:0] thr_hh [2];
 
-  always_ff @(posedge core_clk) begin
+  logic band_clk;
+
+  eaw_clock_gate u_band_gate (
+    .clk(core_clk),
+    .en(cfg_load || rst),
+    .test_en(test_mode),
+    .gclk(band_clk)
+  );
+
+  always_ff @(posedge band_clk) begin
     if (rst) begin
       for (int k = 0; k < 2; k++) begin
         gain_hl[k] <= '0;
@@ -134,7 +143,7 @@ module eaw_inv_l23
         thr_lh[k] <= '0;
         thr_hh[k] <= '0;
       end
-    end else if (cfg_load) begin
+    end else begin
       for (int k = 0; k < 2; k++) begin
         gain_hl[k] <= shadow_gain[10*(BAND_HL2 + 3*k) +: 10];
         gain_lh[k] <= shadow_gain[10*(BAND_LH2 + 3*k) +: 10];

@@ -27,7 +27,8 @@ package eaw_store_pkg;
   // readers O3, E3, O2, E2, O1, E1
   localparam logic [6*16-1:0] L1F_RD_CHANNEL = {16'd5, 16'd4, 16'd3, 16'd2, 16'd1, 16'd0};
   localparam logic [6*16-1:0] L1F_RD_RATE = {16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
-  localparam logic [6*16-1:0] L1F_RD_PHASE = {16'd21, 16'd20, 16'd9, 16'd8, 16'd3, 16'd6};
+  localparam logic [6*16-1:0] L1F_RD_PHASE = {16'd21, 16'd12, 16'd9, 16'd8, 16'd3, 16'd6};
+  localparam logic [6-1:0] L1F_RD_DEEP = 6'b000010;
 
   // level-1 detail delay
   localparam int L1D_CHANNELS = 2;
@@ -46,7 +47,8 @@ package eaw_store_pkg;
   // readers HH1_FWD, HH1_INV, HL1
   localparam logic [3*16-1:0] L1D_RD_CHANNEL = {16'd1, 16'd1, 16'd0};
   localparam logic [3*16-1:0] L1D_RD_RATE = {16'd1, 16'd1, 16'd1};
-  localparam logic [3*16-1:0] L1D_RD_PHASE = {16'd2, 16'd9, 16'd8};
+  localparam logic [3*16-1:0] L1D_RD_PHASE = {16'd2, 16'd3, 16'd15};
+  localparam logic [3-1:0] L1D_RD_DEEP = 3'b000;
 
   // level-1 inverse lines
   localparam int L1I_CHANNELS = 3;
@@ -68,7 +70,8 @@ package eaw_store_pkg;
   // readers R1_NEXT, R1_REPLAY, P1, LH1_FWD, LH1_INV
   localparam logic [5*16-1:0] L1I_RD_CHANNEL = {16'd2, 16'd2, 16'd1, 16'd0, 16'd0};
   localparam logic [5*16-1:0] L1I_RD_RATE = {16'd0, 16'd0, 16'd0, 16'd1, 16'd1};
-  localparam logic [5*16-1:0] L1I_RD_PHASE = {16'd3, 16'd1, 16'd0, 16'd6, 16'd10};
+  localparam logic [5*16-1:0] L1I_RD_PHASE = {16'd3, 16'd1, 16'd5, 16'd6, 16'd14};
+  localparam logic [5-1:0] L1I_RD_DEEP = 5'b00010;
 
   // level-2 and level-3 lines
   localparam int L23_CHANNELS = 9;
@@ -104,7 +107,8 @@ package eaw_store_pkg;
   // readers Z3, R3_NEXT, R3_REPLAY, R2_NEXT, R2_REPLAY, P3, P2, F3, HH2_FWD, HH2_INV, LH2_FWD, LH2_INV, HL2
   localparam logic [13*16-1:0] L23_RD_CHANNEL = {16'd8, 16'd7, 16'd7, 16'd6, 16'd6, 16'd5, 16'd4, 16'd3, 16'd2, 16'd2, 16'd1, 16'd1, 16'd0};
   localparam logic [13*16-1:0] L23_RD_RATE = {16'd2, 16'd2, 16'd2, 16'd1, 16'd1, 16'd2, 16'd1, 16'd2, 16'd2, 16'd2, 16'd2, 16'd2, 16'd2};
-  localparam logic [13*16-1:0] L23_RD_PHASE = {16'd14, 16'd29, 16'd13, 16'd2, 16'd9, 16'd28, 16'd8, 16'd27, 16'd23, 16'd22, 16'd21, 16'd20, 16'd19};
+  localparam logic [13*16-1:0] L23_RD_PHASE = {16'd21, 16'd29, 16'd27, 16'd10, 16'd9, 16'd28, 16'd8, 16'd20, 16'd19, 16'd22, 16'd15, 16'd31, 16'd30};
+  localparam logic [13-1:0] L23_RD_DEEP = 13'b0000001001000;
 
   // weight lines
   localparam int WT_CHANNELS = 6;
@@ -131,5 +135,6 @@ package eaw_store_pkg;
   localparam logic [6*16-1:0] WT_RD_CHANNEL = {16'd5, 16'd4, 16'd3, 16'd2, 16'd1, 16'd0};
   localparam logic [6*16-1:0] WT_RD_RATE = {16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
   localparam logic [6*16-1:0] WT_RD_PHASE = {16'd15, 16'd14, 16'd7, 16'd6, 16'd3, 16'd2};
+  localparam logic [6-1:0] WT_RD_DEEP = 6'b000000;
 
 endpackage

@@ -83,6 +83,26 @@ STORES = [
 ]
 
 
+# Readers hold two words, each in the buffer of its macro. These reader
+# phases fetch every word in time with two: each was chosen from the free
+# phases by modelling the reader against the pop ticks of the top-level
+# testbench and of differential runs at every stripe width, and the store
+# asserts a pop without a sample in simulation. The readers in DEEP fetch
+# in time at no free phase and keep a third word.
+READER_PHASES = {
+    "L1F": {"E3": 12},
+    "L1D": {"HL1": 15, "HH1_INV": 3},
+    "L1I": {"LH1_INV": 14, "P1": 5},
+    "L23": {"HL2": 30, "LH2_INV": 31, "LH2_FWD": 15, "HH2_FWD": 19, "F3": 20, "R2_NEXT": 10,
+            "R3_REPLAY": 27, "Z3": 21},
+}
+DEEP = {
+    "L1F": {"O1"},
+    "L1I": {"LH1_FWD"},
+    "L23": {"HH2_INV", "P2"},
+}
+
+
 class Port:
     def __init__(self, name, channel, rate, writer):
         self.name = name
@@ -203,6 +223,12 @@ def assign_phases(store):
                     o = order ^ flip
                     if gi == 1 and residue < wanted[0]: o = order ^ (1 - flip) if flip else order ^ 1
                     port.phase = residue + o * step
+
+    for port in ports:
+        if not port.writer:
+            phase = READER_PHASES.get(store["name"], {}).get(port.name.removesuffix(" read"))
+            if phase is not None:
+                port.phase = phase
     return ports
 
 
@@ -271,6 +297,8 @@ def package():
                      f"{vector([p.rate for p in readers])};")
         lines.append(f"  localparam logic [{len(readers)}*16-1:0] {prefix}_RD_PHASE = "
                      f"{vector([p.phase for p in readers])};")
+        deep = "".join("1" if name in DEEP.get(prefix, set()) else "0" for name in reversed(reader_names))
+        lines.append(f"  localparam logic [{len(readers)}-1:0] {prefix}_RD_DEEP = {len(readers)}'b{deep};")
 
         report.append(f"{prefix}: {used} of {MACRO_WORDS} words a macro, "
                       f"{len(seen)} of {TABLE_TICKS * store['macros']} slots")
