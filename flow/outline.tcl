@@ -180,11 +180,13 @@ if {$fence_area == 0.0} {
 }
 
 # core outline
-# The outline is fixed at RTL freeze. It gives 54% utilization at 1.59:1 to
-# the area of run full-flat's final database (20,490 um2 of cells, 6,320 um2
-# of macros), so placement starts lower and the tree and repair fill it.
-set core_width 281.178
-set core_height 176.58
+# The outline is fixed at RTL freeze. It gives 54% utilization at 1.6:1 to
+# the cell area that the release 1.2 netlist is expected to reach after the
+# tree and hold repair (16,510 um2 from 13,166 um2 synthesized, see the
+# floorplan document) with 6,320 um2 of macros, so placement starts lower
+# and the tree and repair fill it.
+set core_width 260.064
+set core_height 162.54
 set band [expr {$core_height - 2 * $macro_height}]
 if {$band < $band_min} {
   error "outline: central band of $band um is below $band_min um"
