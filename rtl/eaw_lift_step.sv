@@ -72,8 +72,7 @@ module eaw_lift_step #(
   logic [23:0] base_sum;
   logic [23:0] base_carry;
   logic [23:0] base;
-  logic [23:0] late_row;
-  logic [23:0] total_late;
+  logic [23:0] total [4];
   logic [15:0] result;
 
   function automatic logic [47:0] compress(input logic [23:0] first, input logic [23:0] second, input logic [23:0] third);
@@ -171,20 +170,21 @@ module eaw_lift_step #(
     end
   end
 
-  // the registered rows and the row of r[3:2] are added first, so that the
-  // late r[1:0] passes only the select of its multiple and one adder
+  // the registered rows and the row of r[3:2] are added first, then one
+  // total for each value of r[1:0], which settles late and only selects
   assign {base_carry, base_sum} = compress(partial_sum_3, partial_carry_3, row_2);
   assign base = base_sum + base_carry;
 
-  always_comb begin
-    late_row = 24'd0;
-    for (int low = 0; low < 4; low++) begin
-      late_row = late_row | (bottom_select[low] ? multiple[low] : 24'd0);
-    end
+  for (genvar low = 0; low < 4; low++) begin : g_total
+    assign total[low] = base + multiple[low];
   end
 
-  assign total_late = base + late_row;
-  assign result = total_late[23:8];
+  always_comb begin
+    result = 16'd0;
+    for (int low = 0; low < 4; low++) begin
+      result = result | (bottom_select[low] ? total[low][23:8] : 16'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     out_valid <= valid_3;

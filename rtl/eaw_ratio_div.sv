@@ -117,7 +117,7 @@ module eaw_ratio_div (
 
   // fourth stage: bits 1 and 0
   // bottom_select is not registered and settles about 450 ps into the
-  // cycle, so it must drive nothing but the step's last select and adder.
+  // cycle, so it must drive nothing but the final select of the step.
   assign {bottom_over, bottom_rest} = radix4_step(partial_2_q, sum_3, sum_3[1]);
   assign bottom_select[3] = bottom_over[2] && !override_3;
   assign bottom_select[2] = bottom_over[1] && !bottom_over[2] && !override_3;
