@@ -53,6 +53,8 @@ def unit_of(name):
     top = name.split('.')[0]
     if top.endswith(('reset_sync', 'reset_axil_sync')):
         return 'reset synchronizers'
+    if top not in UNIT_ORDER:
+        return 'top level'
     return top
 
 

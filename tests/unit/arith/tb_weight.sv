@@ -13,6 +13,8 @@ module tb_weight #(
   logic cfg_load;
   logic [LEVELS*DEPTH*8-1:0] cfg_table;
   logic [LEVELS*4-1:0] cfg_shift;
+  logic [LEVELS*DEPTH*8-1:0] active_table;
+  logic [LEVELS*4-1:0] active_shift;
   logic [1:0] kind [PORTS];
   logic [15:0] p [PORTS];
   logic [15:0] q [PORTS];
@@ -26,17 +28,25 @@ module tb_weight #(
 
   expect_t pending [$];
 
+  // active table, held by the top
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_table <= '0;
+      active_shift <= '0;
+    end else if (cfg_load) begin
+      active_table <= cfg_table;
+      active_shift <= cfg_shift;
+    end
+  end
+
   eaw_weight #(
     .DEPTH(DEPTH),
     .LEVELS(LEVELS),
     .PORTS(PORTS)
   ) dut (
-    .clk(clk),
     .gclk(gclk),
-    .rst(rst),
-    .cfg_load(cfg_load),
-    .cfg_table(cfg_table),
-    .cfg_shift(cfg_shift),
+    .active_table(active_table),
+    .active_shift(active_shift),
     .kind(kind),
     .p(p),
     .q(q),

@@ -136,6 +136,23 @@ module tb_fwd
     end
   end
 
+  // active tables, held by the top
+  logic [WEIGHT_DEPTH*8-1:0]   active_table1;
+  logic [2*WEIGHT_DEPTH*8-1:0] active_table23;
+  logic [11:0]                 active_shift;
+
+  always @(posedge core_clk) begin
+    if (rst) begin
+      active_table1 <= '0;
+      active_table23 <= '0;
+      active_shift <= '0;
+    end else if (cfg_load) begin
+      active_table1 <= table1;
+      active_table23 <= table23;
+      active_shift <= {4'(shift[2]), 4'(shift[1]), 4'(shift[0])};
+    end
+  end
+
   // channels
   `define CHANNEL(name, bits, size, word) \
     logic name``_wr_valid; \
@@ -188,9 +205,8 @@ module tb_fwd
     .adv         (adv),
     .stripe_start(stripe_start),
     .test_mode   (1'b0),
-    .cfg_load    (cfg_load),
-    .cfg_table   (table1),
-    .cfg_shift   (4'(shift[0])),
+    .weight_table(active_table1),
+    .weight_shift(active_shift[3:0]),
     .act_width   (10'(width)),
     .in_valid    (in_valid),
     .in_tok      (in_tok),
@@ -232,9 +248,8 @@ module tb_fwd
     .stripe_start(stripe_start),
     .tick_phase  (tick_phase),
     .test_mode   (1'b0),
-    .cfg_load    (cfg_load),
-    .cfg_table   (table23),
-    .cfg_shift   ({4'(shift[2]), 4'(shift[1])}),
+    .weight_table(active_table23),
+    .weight_shift(active_shift[11:4]),
     .act_width   (10'(width)),
     .ll1_valid   (ll1_valid),
     .ll1_tok     (ll1_tok),

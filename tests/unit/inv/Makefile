@@ -19,14 +19,16 @@ SOURCES := \
 	tb_inv_channel.sv \
 	tb_inv.sv
 
-# run name (stripe width and height), then its stall rate and token leads
+# run name (stripe width and height), then its stall rate and token leads.
+# leads and slacks stay inside the microarchitecture's Job timing rules, and
+# w64_h16 and w512_h16 drive the largest that the rules allow.
 RUNS := \
 	w64_h8:+stall=30,+lead_a=1,+lead_d=9 \
-	w64_h16:+stall=50,+lead_a=16,+lead_d=32,+slack2=30,+slack3=12 \
-	w64_h24:+stall=10,+lead_a=8,+lead_d=16,+slack2=5,+slack3=3,+reset_mid=1 \
+	w64_h16:+stall=50,+lead_a=8,+lead_d=16,+slack2=2,+slack3=6 \
+	w64_h24:+stall=10,+lead_a=8,+lead_d=16,+slack2=2,+slack3=3,+reset_mid=1 \
 	w512_h8:+stall=0,+lead_a=4,+lead_d=12 \
-	w512_h16:+stall=25,+lead_a=12,+lead_d=20,+slack2=16,+slack3=8 \
-	w512_h24:+stall=40,+lead_a=2,+lead_d=24,+slack2=2,+slack3=1
+	w512_h16:+stall=25,+lead_a=8,+lead_d=16,+slack2=2,+slack3=6 \
+	w512_h24:+stall=40,+lead_a=2,+lead_d=16,+slack2=2,+slack3=1
 
 NAMES := $(foreach run,$(RUNS),$(firstword $(subst :, ,$(run))))
 size = $(subst _, ,$(subst h,,$(subst w,,$(1))))

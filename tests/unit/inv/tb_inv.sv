@@ -1,7 +1,7 @@
 module tb_inv;
   import eaw_pkg::*;
 
-  localparam int DEPTH = 32;
+  localparam int DEPTH = 16;
   localparam int MAX_W = 512;
   localparam int MAX_H = 24;
   localparam longint C0 = 400;
@@ -57,6 +57,20 @@ module tb_inv;
 
   assign stripe_start = running && tick == 0;
   assign tick_phase = tick[1:0];
+
+  // active tables, held by the top
+  logic [8*DEPTH-1:0] active_table [3];
+  logic [11:0] active_shift;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_table <= '{default: '0};
+      active_shift <= '0;
+    end else if (cfg_load) begin
+      active_table <= shadow_table;
+      active_shift <= shadow_shift;
+    end
+  end
 
   // schedule
   longint delay1;
@@ -336,9 +350,8 @@ module tb_inv;
     .cfg_load(cfg_load),
     .shadow_gain(shadow_gain),
     .shadow_thr(shadow_thr),
-    .shadow_shift(shadow_shift),
-    .shadow_table2(shadow_table[1]),
-    .shadow_table3(shadow_table[2]),
+    .weight_shift(active_shift[11:4]),
+    .weight_table({active_table[2], active_table[1]}),
     .act_width(act_width),
     .act_height(act_height),
     .inv2_job(inv2_job),
@@ -416,8 +429,8 @@ module tb_inv;
     .cfg_load(cfg_load),
     .shadow_gain(shadow_gain),
     .shadow_thr(shadow_thr),
-    .shadow_shift(shadow_shift),
-    .shadow_table1(shadow_table[0]),
+    .weight_shift(active_shift[3:0]),
+    .weight_table(active_table[0]),
     .act_width(act_width),
     .act_height(act_height),
     .inv1_job(inv1_job),
@@ -613,6 +626,14 @@ module tb_inv;
     $display("INV1_DELAY %0d INV2_DELAY %0d INV3_DELAY %0d, strobe leads %0d %0d %0d, LL1 lead %0d, LL2 lead %0d",
              dut1.INV1_DELAY, dut23.INV2_DELAY, dut23.INV3_DELAY, delay1, delay2, delay3,
              delay2 - delay1 - dut23.INV2_DELAY, delay3 - delay2 - dut23.INV3_DELAY);
+
+    // job timing rules of the units' queues
+    if (delay2 - delay1 - dut23.INV2_DELAY > 2 * dut1.LL1_QUEUE_DEPTH - 1
+        || delay3 - delay2 - dut23.INV3_DELAY > 4 * dut23.LL2_QUEUE_DEPTH - 1
+        || lead_a < 1 || lead_a > 4 * dut23.APPROX3_QUEUE_DEPTH
+        || lead_d < 1 || lead_d > 4 * dut23.DETAIL3_QUEUE_DEPTH) begin
+      $fatal(1, "schedule outside the job timing rules");
+    end
 
     cycles(4);
     rst = 1'b0;

@@ -40,7 +40,9 @@ $(BUILD)/obj_%/tb_store: $(SOURCES)
 	$(VERILATE) --top-module tb_store -GSTORE='"$*"' -GSEED=$(SEED) -Mdir $(dir $@) -o tb_store $(SOURCES) \
 		> $(BUILD)/verilate_$*.log 2>&1 || { tail -20 $(BUILD)/verilate_$*.log; exit 1; }
 
-# each broken rule must stop its run with the store's assertion
+# each broken rule must stop its run with the store's assertion. a writer
+# that packs in place stops at the first push of a third word, the others
+# when that word completes.
 breaks: $(STORES:%=$(BUILD)/obj_%/tb_store)
 	set -e; for run in $(foreach s,$(STORES),$(BREAKS:%=$(s):%)) $(ROW_STORES:%=%:row); do \
 		store=$${run%%:*}; rule=$${run#*:}; \
@@ -50,7 +52,7 @@ breaks: $(STORES:%=$(BUILD)/obj_%/tb_store)
 		case $$rule in \
 			pop) pattern="pops without a sample";; \
 			overrun) pattern="has not fetched";; \
-			pack) pattern="waits for its slot";; \
+			pack) pattern="waits for its slot\|wait for their slots";; \
 			row) pattern="ticks after the read";; \
 		esac; \
 		grep -q "$$pattern" $$log || { echo "$$store $$rule: failed without the expected assertion"; tail -5 $$log; exit 1; }; \

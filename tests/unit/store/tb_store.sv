@@ -46,6 +46,10 @@ module tb_store #(
                                              WT_RD_CHANNEL);
   localparam logic [255:0] RD_RATE = pick(L1F_RD_RATE, L1D_RD_RATE, L1I_RD_RATE, L23_RD_RATE, WT_RD_RATE);
   localparam logic [255:0] RD_PHASE = pick(L1F_RD_PHASE, L1D_RD_PHASE, L1I_RD_PHASE, L23_RD_PHASE, WT_RD_PHASE);
+  localparam logic [255:0] RD_DEEP = pick(L1F_RD_DEEP, L1D_RD_DEEP, L1I_RD_DEEP, L23_RD_DEEP, WT_RD_DEEP);
+
+  // the top packs in place in every line store but l23
+  localparam bit IN_PLACE = STORE != "L23";
 
   // readers that replay a rebuilt row, and readers whose lag is one row
   function automatic bit replay_reader(input int r);
@@ -113,16 +117,18 @@ module tb_store #(
     assign m1_wd = 64'd0;
   end else begin : g_dut
     eaw_linestore #(
-      .CHANNELS   (CHANNELS),
-      .READERS    (READERS),
-      .CH_WORDS   (CH_WORDS[CHANNELS*16-1:0]),
-      .CH_BASE    (CH_BASE[CHANNELS*16-1:0]),
-      .CH_ROW     (CH_ROW[CHANNELS*16-1:0]),
-      .WR_RATE    (WR_RATE[CHANNELS*16-1:0]),
-      .WR_PHASE   (WR_PHASE[CHANNELS*16-1:0]),
-      .RD_CHANNEL (RD_CHANNEL[READERS*16-1:0]),
-      .RD_RATE    (RD_RATE[READERS*16-1:0]),
-      .RD_PHASE   (RD_PHASE[READERS*16-1:0])
+      .RD_DEEP     (RD_DEEP[READERS-1:0]),
+      .WR_IN_PLACE ({CHANNELS{IN_PLACE}}),
+      .CHANNELS    (CHANNELS),
+      .READERS     (READERS),
+      .CH_WORDS    (CH_WORDS[CHANNELS*16-1:0]),
+      .CH_BASE     (CH_BASE[CHANNELS*16-1:0]),
+      .CH_ROW      (CH_ROW[CHANNELS*16-1:0]),
+      .WR_RATE     (WR_RATE[CHANNELS*16-1:0]),
+      .WR_PHASE    (WR_PHASE[CHANNELS*16-1:0]),
+      .RD_CHANNEL  (RD_CHANNEL[READERS*16-1:0]),
+      .RD_RATE     (RD_RATE[READERS*16-1:0]),
+      .RD_PHASE    (RD_PHASE[READERS*16-1:0])
     ) u_dut (
       .core_clk     (core_clk),
       .rst          (rst),
@@ -253,23 +259,26 @@ module tb_store #(
   endfunction
 
   // a reader that pops at its rate from tick first must find every word in
-  // its buffer, fetched at most one word ahead, before the writer replaces
-  // it, and on a row buffer within 13 ticks of the replacing write
+  // its buffer, fetched at most one word ahead (two for a deep reader),
+  // before the writer replaces it, and on a row buffer within 13 ticks of
+  // the replacing write
   function automatic bit cadence_fits(input int r, input int first);
     int c;
     int step;
     int origin;
+    int held;
     int slot;
     int previous;
     c = field(RD_CHANNEL, r);
     step = LANES * (1 << field(RD_RATE, r));
     origin = start[r] / LANES;
+    held = RD_DEEP[r] ? 3 : 2;
     previous = -1000;
-    for (int word = origin; word < origin + 4; word++) begin
+    for (int word = origin; word < origin + held + 2; word++) begin
       slot = write_tick(c, word) + 1;
       if (previous + 1 > slot) slot = previous + 1;
-      if (word >= origin + 2 && first + (word - 1 - origin) * step - (1 << field(RD_RATE, r)) + 1 > slot) begin
-        slot = first + (word - 1 - origin) * step - (1 << field(RD_RATE, r)) + 1;
+      if (word >= origin + held && first + (word - held + 1 - origin) * step - (1 << field(RD_RATE, r)) + 1 > slot) begin
+        slot = first + (word - held + 1 - origin) * step - (1 << field(RD_RATE, r)) + 1;
       end
       while (!slot_of(slot, field(RD_RATE, r), field(RD_PHASE, r), word)) slot++;
       if (slot + 2 > first + (word - origin) * step) return 1'b0;
