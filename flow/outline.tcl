@@ -182,11 +182,11 @@ if {$fence_area == 0.0} {
 # core outline
 # The outline is fixed at RTL freeze. It gives 54% utilization at 1.6:1 to
 # the cell area that the release 1.2 netlist is expected to reach after the
-# tree and hold repair (16,510 um2 from 13,166 um2 synthesized, see the
+# tree and hold repair (17,094 um2 from 13,754 um2 synthesized, see the
 # floorplan document) with 6,320 um2 of macros, so placement starts lower
 # and the tree and repair fill it.
-set core_width 260.064
-set core_height 162.54
+set core_width 263.52
+set core_height 164.70
 set band [expr {$core_height - 2 * $macro_height}]
 if {$band < $band_min} {
   error "outline: central band of $band um is below $band_min um"

@@ -75,9 +75,9 @@ result utilization $ok [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.
 # outline fixed at RTL freeze
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-result outline [expr {abs($core_width - 260.064) < 0.001 && abs($core_height - 162.54) < 0.001 &&
-    abs($die_width - 264.384) < 0.001 && abs($die_height - 166.86) < 0.001}] \
-  [format "core %.3f x %.3f um, die %.3f x %.3f um (260.064 x 162.54, 264.384 x 166.86)" \
+result outline [expr {abs($core_width - 263.52) < 0.001 && abs($core_height - 164.70) < 0.001 &&
+    abs($die_width - 267.84) < 0.001 && abs($die_height - 169.02) < 0.001}] \
+  [format "core %.3f x %.3f um, die %.3f x %.3f um (263.52 x 164.70, 267.84 x 169.02)" \
     $core_width $core_height $die_width $die_height]
 
 # aspect ratio
