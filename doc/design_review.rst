@@ -29,7 +29,9 @@ First round
        buffers read at most one word ahead.
      - Store assertion on every level-1 row-buffer word (replaced within
        13 ticks of its read), in every bench run; placed timing of the
-       lifting step.
+       lifting step. Release 1.2 (two-word readers, new reader phases,
+       restructured lifting step): the same assertion in every bench run
+       and in the differential runs at every width.
    * - DR-2
      - The ratio and the difference overflow at extremes: ``wa = 200``,
        ``wb = 0`` needs ``r = 1.0``; ``wa = wb = 0`` divides 0 by 0;
@@ -62,6 +64,7 @@ First round
        a cycle with ``ce_in`` low, named for bench and gate-level runs.
      - Store unit test (0x0105 then 0x0210 reads back 0x0210); every
        bench run overwrites every row buffer; gate-level simulation.
+       Release 1.2 (writers packing in place): the same tests.
    * - DR-6
      - The level-1 detail delay was sized without the pipeline offset and
        overflows at ``C`` of 200 to 300 cycles.
@@ -69,13 +72,17 @@ First round
      - Channel sizes restated with ``C``; level-3 bands bypass the store;
        the previous detail rows have their own channels.
      - Store overrun assertion in every run at ``W = 512``;
-       ``FIGURE latency_cycles``.
+       ``FIGURE latency_cycles``. Release 1.2 (two-word readers fetch
+       later): the same assertion in every bench run and in the
+       differential stripes of 6,144 and 8,192 rows at ``W = 512``.
    * - DR-7
      - Configuration writes straddle a stripe start (four new gains, five
        old).
      - serious
      - Shadow registers copied only between stripes after ``APPLY``.
-     - ``gains`` run.
+     - ``gains`` run. Release 1.2 (one active copy of each table at the
+       top, active registers behind gates that ``cfg_load`` opens): the
+       ``gains`` run and the differential runs with ``APPLY`` in mid-frame.
    * - DR-8
      - AXI4-Lite accepts a write while the core alone is in reset, and it
        is lost.

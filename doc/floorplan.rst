@@ -24,37 +24,51 @@ decap) plus the macros, over the core area.
 The target is 54% on a core of 1.6:1, long side east-west, on the final
 database, once the clock tree and the hold buffers are in.
 
-The outline is fixed at RTL freeze from the final database of run
-full-flat, the first pass of the frozen RTL to GDS:
+The outline of release 1.2 is fixed at its RTL freeze from the
+synthesized netlist, whose standard cells are 16.6% smaller than those of
+release 1.1.
+Its final area is estimated from the growth that release 1.1 showed from
+synthesis to the final database (run signoff-eco-check): the synthesis
+buffers leave, each flop becomes a scan flop 0.073 um\ :sup:`2` larger,
+and the clock tree, the hold buffers and the repair buffers scale with the
+number of flops.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
-   * - standard-cell area after the tree and repair
-     - 20,490 um\ :sup:`2`
+     - release 1.1
+     - release 1.2
+   * - standard cells, synthesized
+     - 16,488 um\ :sup:`2`
+     - 13,754 um\ :sup:`2`
+   * - registers
+     - 23,935
+     - 20,273
+   * - standard cells after the tree and repair
+     - 20,490 um\ :sup:`2` (run full-flat)
+     - 17,094 um\ :sup:`2` (estimate)
    * - macro area (nine of 16.72 by 42.0 um)
+     - 6,320 um\ :sup:`2`
      - 6,320 um\ :sup:`2`
    * - core
      - 281.178 by 176.58 um (1.59:1), 49,650 um\ :sup:`2`
+     - 263.52 by 164.70 um (1.60:1), 43,402 um\ :sup:`2`
    * - die
      - 285.498 by 180.90 um
+     - 267.84 by 169.02 um, 45,270 um\ :sup:`2`
    * - utilization at that area
      - 54.0%
+     - 54.0%
 
-The core height is a whole number of row pairs (327 of 0.54 um) and the
-width a whole number of sites (5,207 of 0.054 um).
+The core height is a whole number of row pairs (305 of 0.54 um) and the
+width a whole number of sites (4,880 of 0.054 um).
 The die adds a margin of 2.16 um on every side, which is a whole number of
 rows, sites and M4 and M5 tracks.
 Two macros stacked in a column take 84 um, which leaves a central band of
-92.58 um for logic, the pass-through fences and the clock trunk.
-
-The placed design starts below the target: the synthesized netlist with
-scan flops has 17,871 um\ :sup:`2` of cells, 48.5% of the core after
-placement (run frozen-outline).
-In run full-flat the tree, its delay buffers and the hold repair added
-about 2,700 um\ :sup:`2`.
+80.70 um for logic, the pass-through fences and the clock trunk.
+The channel widths, the fences and the pin spreads follow from the outline
+and the netlist as below, and the power grid keeps its pitches.
 
 Before the freeze the outline followed every synthesis at 54% of the
 synthesized area with scan flops.

@@ -38,8 +38,13 @@ bits 3:0), ``shadow_gain`` (90, band ``b`` in bits ``10b+9:10b``),
 ``shadow_thr`` (144, band ``b`` in ``16b+15:16b``), ``shadow_table1``,
 ``shadow_table2``, ``shadow_table3`` (``8 * WEIGHT_DEPTH`` each, entry ``e`` in
 bits ``8e+7:8e``).
-In the one core cycle in which ``cfg_load`` is high, every unit copies the
-fields it uses into its own active registers.
+In the one core cycle in which ``cfg_load`` is high, the active registers
+copy the fields they hold.
+The top holds one active copy of each weight table and shift, which the
+forward and inverse units of its level read, and each inverse unit holds
+the gains and thresholds of its own bands.
+Every active register is clocked through a clock gate that ``cfg_load`` or
+the reset opens.
 The sequencer raises ``cfg_load`` only between stripes, and the shadow set is
 stable while ``APPLY`` is 1, so the copy is never torn.
 ``act_width`` and ``act_height`` are the sequencer's active copies, given to
@@ -133,10 +138,11 @@ Units see a store only through channel ports, as FIFOs of samples
 
 A pop without ``rd_avail`` and a push that would overwrite a word that a
 reader has not fetched are design errors, asserted in the store.
-A reader fetches at most one word ahead of the word in use, and a writer
-writes a packed word at its first slot.
-A level-1 row buffer therefore replaces a word at most 13 ticks after
-reading it, which the store asserts.
+A reader fetches at most one word ahead of the word in use (two for the
+readers that keep three words), and a writer writes a packed word at its
+first slot.
+A level-1 row buffer replaces a word at most 13 ticks after its last
+reader fetched it, which the store asserts.
 
 Channels by store, with their rate class (samples a tick at the port):
 
@@ -388,19 +394,27 @@ Regions are placed largest first, which aligns every base to its size.
 Writers and readers
 ~~~~~~~~~~~~~~~~~~~
 
-A writer packs its samples into a word, lowest column first.
-The push that completes a word moves it to a pending register, and the word
-is written at the writer's first slot for its macro that starts at least two
-ticks after that push.
-The pending word must be written by the tick in which the next word
-completes.
-A writer that pushes without gaps therefore needs the first slot of its
-first word within ``P + 1`` ticks of the completing push, where ``P`` is the
-port's period in the slot table.
+A writer packs its samples into a word, lowest column first, and holds two
+words.
+A word is written at the writer's first slot for its macro that starts at
+least two ticks after the push that completes it, and at most two completed
+words wait for their slots.
+The writers of the ``l1f``, ``l1d``, ``l1i`` and ``wt`` stores pack each
+sample in place into the word register of its word's parity, because their
+older word always leaves before the next word's first push (the parameter
+``WR_IN_PLACE``, asserted in the store).
+The writers of ``l23`` push in bursts that break that bound, so they pack
+three samples in lane registers and move the completed word, with the
+fourth sample, into a word register.
 
-A reader holds at most two words, the word in use and the next one.
-It fetches a word at its first slot for the word's macro once the word
-before it is in use and the word has been written, at the earliest in the
+A reader holds two words, the word in use and the next one.
+In a line store word ``k`` stands in the buffer of its macro, ``k mod 2``,
+so that the read data needs no select.
+Four readers (``O1``, ``LH1`` forward, ``HH2`` inverse and ``P2``, the
+``RD_DEEP`` vector of each store) pop faster than any free phase can serve
+two words and hold three words in a ring.
+A reader fetches a word at its first slot for the word's macro once it has
+room for the word and the word has been written, at the earliest in the
 slot after the write's slot.
 The read data is captured in the cycle after the read, and ``rd_avail``
 rises in the second tick after the slot.
@@ -473,6 +487,12 @@ reader, so a word's replacing write comes 1 or 9 ticks after its read
 in the unit bench.
 These last readers fetch one word ahead, so their phases (6 for ``E1`` and
 3 for ``R1``) are chosen to fall just before the units' pops.
+The phases of 13 further readers were moved, each to a free phase at which
+the reader serves every pop with two words.
+Each phase was found by modelling the reader tick by tick against the pop
+ticks recorded from the top-level testbench and from differential runs at
+every stripe width, and the store's assertion of a pop without a sample
+stands in every simulation.
 The RTL refuses at elaboration a table that gives two ports one macro in a
 tick, two writes one tick, or overlapping regions.
 
@@ -503,27 +523,27 @@ from the same channel lists and placement that write ``eaw_store_pkg``, and
      - ``E3``, ``O3``
      - 16
      - 4, 5
-     - 20; 21
+     - 12; 21
    * - ``l1d``
      - ``HL1``, ``HH1``
      - 8
      - 0, 1
-     - 8; 9, 2
+     - 15; 3, 2
    * - ``l1i``
      - ``LH1``
      - 8
      - 2
-     - 10, 6
+     - 14, 6
    * - ``l1i``
      - ``P1``, ``R1``
      - 4
      - 7, 4
-     - 0; 1, 3
+     - 5; 1, 3
    * - ``l23``
      - ``HL2``, ``LH2``, ``HH2``, ``F3``
      - 16
      - 3, 4, 5, 6
-     - 19; 20, 21; 22, 23; 27
+     - 30; 31, 15; 22, 19; 20
    * - ``l23``
      - ``P2``
      - 8
@@ -538,12 +558,12 @@ from the same channel lists and placement that write ``eaw_store_pkg``, and
      - ``R2``
      - 8
      - 1
-     - 9, 2
+     - 9, 10
    * - ``l23``
      - ``R3``, ``Z3``
      - 16
      - 11, 12
-     - 13, 29; 14
+     - 27, 29; 21
    * - ``wt``
      - ``WF1``, ``WI1``
      - 8
@@ -800,8 +820,8 @@ that belong to a level (held samples, ``wt(0)``, output serializer, store
 channels) are kept for each level.
 Each unit clocks its logic through one ``eaw_clock_gate`` enabled by ``adv``
 or ``rst``.
-The active gains and thresholds of the unit's bands are loaded on the
-ungated clock when ``cfg_load`` is high.
+The active gains and thresholds of the unit's bands are loaded through a
+clock gate that ``cfg_load`` or ``rst`` opens.
 ``wt(0)`` of each level, the ``wa`` of every horizontal predict, is looked
 up in the first ticks of each stripe and held.
 
@@ -968,14 +988,14 @@ The sequencer issues the strobes of one output line at ticks ``s1``,
      - reason
    * - ``s3`` has ``tick_phase`` 0, ``s2`` an odd ``tick_phase``
      - columns of level 3 enter with ``tick_phase`` 1, of level 2 with 0 or 2
-   * - ``0 <= s1 - s2 - INV2_DELAY <= 31``
-     - ``LL1`` queue of 16 samples, one sample every 2 ticks
-   * - ``0 <= s2 - s3 - INV3_DELAY <= 15``
-     - ``LL2`` queue of 4 samples, one sample every 4 ticks
-   * - an ``LL3`` or ``HL3`` token 1 to 16 ticks before its column enters
+   * - ``0 <= s1 - s2 - INV2_DELAY <= 3``
+     - ``LL1`` queue of 2 samples, one sample every 2 ticks
+   * - ``0 <= s2 - s3 - INV3_DELAY <= 7``
+     - ``LL2`` queue of 2 samples, one sample every 4 ticks
+   * - an ``LL3`` or ``HL3`` token 1 to 8 ticks before its column enters
+     - queue of 2 tokens
+   * - an ``LH3`` or ``HH3`` token 1 to 16 ticks before its column enters
      - queue of 4 tokens
-   * - an ``LH3`` or ``HH3`` token 1 to 32 ticks before its column enters
-     - queue of 8 tokens
 
 Column ``j`` (in H order) of a level-3 job strobed at ``s3`` enters at
 ``s3 + 1 + 4j``.

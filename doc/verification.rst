@@ -343,10 +343,29 @@ Coverage
 
 ``signoff run --only coverage`` measures the line and branch coverage of
 the twelve runs on the RTL, and CI runs it with the function checks.
-On the RTL of this version the runs cover 1,260 of 1,264 lines (99.7%) and
-505 of 512 branches (98.6%), against a bar of 90% for both.
+On the release 1.2 RTL (commit ``a9bf167``) the runs cover 1,270 of 1,274
+lines (99.7%) and 501 of 508 branches (98.6%), against a bar of 90% for
+both; release 1.1's RTL gave 1,260 of 1,264 and 505 of 512.
 The tool leaves out 28 points in constant functions or in code that
 constants switch off; the project excludes nothing of its own.
+
+Differential comparison
+-----------------------
+
+A change of the RTL that must keep the function is compared at the ports
+with release 1.1's RTL (commit ``838eab8``) by ``tests/diff``, a
+Verilator build of both designs under one top whose C++ bench feeds them the
+same random stimulus and compares every output port at every clock edge.
+The stimulus covers every legal stripe width, stripes of 6,144 and 8,192
+rows, random tables, shifts, gains and thresholds, stalls on both streams,
+register writes and ``APPLY`` in mid-frame, and each reset in mid-stream;
+the README of ``tests/diff`` lists it with its limits.
+It runs by hand, outside CI, in about five minutes at four threads
+(``make -C tests/diff all``).
+``make -C tests/diff planted`` narrows the inverse job's row count by one
+bit in a copy of the RTL and passes only if the comparison finds the
+difference, which it does in the 8,192-row stripe
+(``MISMATCH cycle 3747 (3533.9 ns) m_axis_tdata``).
 
 Open items
 ----------

@@ -19,7 +19,23 @@ Fill cells are not drawn.*
 
 ## Status
 
-The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` at
+The signed-off release is **release 1.1**, commit `05fefb5` (tag `v1.1`),
+whose whole sign-off run is run signoff-eco-check (section Release 1.1).
+Release 1.1 is rebuilt from its own commit; `make signoff` at main's head
+builds release 1.2.
+
+Main's head carries **release 1.2**, which is **not signed off** yet.
+Its RTL keeps release 1.1's function, latency and targets with 16.6% less
+standard-cell area: 13,754 um2 and 104,044 cells after synthesis against
+16,488 um2 and 126,452 cells (runs baseline-synth and area-rtl), on an
+outline of its own (core 263.52 x 164.70 um, die 267.84 x 169.02 um).
+The locked testbench, the unit benches, coverage and mutants pass on it,
+and the differential comparison with release 1.1's RTL found no difference
+at the ports in 39 runs over every stripe width (section RTL freeze).
+Its layout is under way (run layout-1.2).
+
+The rest of this section is release 1.1's sign-off.
+`make signoff SIGNOFF_ARGS=--record` at
 commit `08fa4ab` rebuilt the final database through the ECO and ended
 `SIGNOFF PASS` with 28 checks passed (run signoff-eco-check, on run
 eco-check's final database), and the project's own checks and the
@@ -65,10 +81,34 @@ run, and the run table gives the run's commit):
 
 ## RTL freeze
 
-The RTL is frozen at commit `838eab8`, the last change to `rtl/`.
-Changes after it go through an ECO on the routed database.
-The outline is fixed with it, sized for 54% at about 1.6:1 from the final
-database of run full-flat:
+Release 1.2's RTL is frozen at commit `bbf3995`, the last change to `rtl/`,
+and its outline at commit `80bda50`.
+The changes save area at unchanged function (run area-rtl): store readers
+keep two words where their slot phases allow (28 of 32), writers of four
+stores pack in place, one active copy of each weight table serves the
+forward and inverse units of its level, the active registers load behind
+clock gates, the inverse queues are sized to the sequencer's schedule, and
+the lifting step adds its early rows once.
+Each change passed the locked testbench; the whole set also passes the
+unit benches, coverage (99.7% of lines, 98.6% of branches) and mutants, and
+`make -C tests/diff all` compared it with release 1.1's RTL at every port
+and clock edge (`DIFF PASS: 39 runs`), a comparison that finds a planted
+one-bit narrower row count.
+The outline is sized for 54% at 1.6:1 from the cell area that the netlist
+is expected to reach after the tree and hold repair (see the floorplan
+document):
+
+| item | release 1.2 |
+|---|---|
+| standard cells, synthesized | 13,754 um2 (release 1.1: 16,488 um2) |
+| standard cells after the tree and hold repair | 17,094 um2 (estimate) |
+| macro area (nine `fakeram_256x64`) | 6,320 um2 |
+| core (width x height) | 263.52 x 164.70 um (1.60:1) |
+| die (width x height) | 267.84 x 169.02 um |
+| utilization at that area | 54.0% |
+
+Release 1.1's RTL was frozen at commit `838eab8`, and its outline was sized
+for 54% at about 1.6:1 from the final database of run full-flat:
 
 | item | value |
 |---|---|
@@ -133,6 +173,7 @@ Open items are listed with their figures in `tb/pending`.
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | generated test cases and their generator |
 | `tests/unit/` | unit benches of the leaf modules and units |
+| `tests/diff/` | differential comparison with release 1.1's RTL at the ports, run by hand |
 | `tests/xprop/` | four-state check of a netlist in Icarus Verilog |
 | `tests/scan/` | scan shift check of a placed or routed netlist in Icarus Verilog |
 | `tests/eco/` | check that the ECO swaps a cell only to a twin with the same routing shapes |
