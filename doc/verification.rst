@@ -424,9 +424,25 @@ rows or fewer.
 In the mutation check ``axil_reset`` caught mutant 2 and ``framing``
 caught mutant 22.
 
-The three survivors change neither a port nor a macro pin, from any state
-that the reset leaves, so no test at the ports or at the macros can catch
-them.
+On the release 1.2 RTL (commit ``bbf3995``) the same check caught 28 of 30
+mutants of the whole draw and 19 of 20 in control logic.
+Survivor 104 is the one below.
+Survivor 29 inverts bit 5 of ``u_l23`` reader 2's next fetch pointer, as
+survivor 28 did in release 1.1; the reader now has phase 15, so it decides
+each fetch in a tick with an even slot count, where the pointer is right,
+and the argument below holds unchanged.
+Survivor 14 holds bit 0 of entry 6 of the level-3 weight table
+(``active_table3[48]``) at 0.
+That changes the output: applied by hand to a copy of the RTL, it failed
+the differential comparison with release 1.1 in two of three random runs
+(``MISMATCH cycle 12067 (11379.7 ns) m_axis_tdata``), but no run of the
+locked testbench loads an odd value there and reaches it.
+Since the testbench is locked, it stands in the open items as
+``mutant_active_table_bit``.
+
+In release 1.1 the three survivors below change neither a port nor a macro
+pin, from any state that the reset leaves, so no test at the ports or at
+the macros can catch them.
 Each was applied by hand to a copy of the RTL beside an unmutated copy of
 the same logic and run in the twelve runs, which all passed.
 
