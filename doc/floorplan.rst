@@ -200,6 +200,46 @@ At 54% utilization the average density of the free area is about 40%, so no
 region is planned above the 60% local density that routing between the
 columns allows.
 
+On release 1.2's outline the planning density is 0.411 (15,232 um\ :sup:`2`
+of cells with scan flops over the free core area), and the regions come
+out as below (``build/flow/plan/outline.log`` of run layout-1.2).
+The level-2/3 store lost most registers, so channel D lost most width, and
+the weight macro's minimum still holds the center channel open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - release 1.1 (x, um)
+     - release 1.2 (x, um)
+     - release 1.2 cells (um\ :sup:`2`)
+   * - west
+     - 2.16 to 18.90
+     - 2.16 to 21.33
+     - 1,572
+   * - channel B
+     - 35.62 to 69.80
+     - 38.05 to 65.43
+     - 2,405
+   * - center
+     - 86.52 to 132.96
+     - 82.15 to 128.32
+     - 3,387
+   * - channel D
+     - 149.68 to 249.91
+     - 145.04 to 232.25
+     - 6,447
+   * - east
+     - 266.63 to 283.34
+     - 248.97 to 265.68
+     - 1,179
+
+The pass-through fences keep their span, since the pin pitch fixes it, and
+stay at 40% and 60% of the core height inside the 80.70 um band.
+The power grid keeps its pitches, since the power density of the smaller
+netlist on the smaller core stays close to release 1.1's and its drop was
+1.62%.
+
 Pins
 ----
 

@@ -160,7 +160,7 @@ gives each run's commit.
 | static IR drop | 3% per rail | 1.62% on VDD (11.3 mV) and 1.40% on VSS (9.81 mV), static, at 89.34 mW of workload power at TT | signoff-eco-check |
 | hand-off views | timing abstract agrees with flat timing | within 5.6 ps at SS, 3.5 ps at TT and 2.5 ps at FF against a 10 ps margin | signoff-eco-check |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
-| CI | passes, aims at 20 minutes | the CI service measured 21.3 minutes at commit `f7ee93b`, where its make ran the flow's synthesis twice at once, and 21.0 minutes at `c7d3aa5`, with that fixed; `.ci/run` from a clean clone with an empty HOME: `ci: 4 passed, 0 failed` in 9.9 minutes at `9fba045` on a newer machine of this kind beside the main flow (flow branch 594 s); since `18d85c9` the power grid check runs once a supply net, not once a mode, which saves work but not time on this machine; the service's time since then is not known here | ci-time, ci-power-grid |
+| CI | passes, aims at 20 minutes | the CI service measured 21.3 minutes at commit `f7ee93b`, where its make ran the flow's synthesis twice at once, and 21.0 minutes at `c7d3aa5`, with that fixed; `.ci/run` from a clean clone with an empty HOME: `ci: 4 passed, 0 failed` in 9.9 minutes at `9fba045` on a newer machine of this kind beside the main flow (flow branch 594 s); since `18d85c9` the power grid check runs once a supply net, not once a mode, which saves work but not time on this machine; the service measured 7.5 minutes (452 s) at `05fefb5`; at `0a8b8d5`, with release 1.2's smaller netlist, a clean clone took 7.1 minutes here (flow branch 426 s) beside the release 1.2 clock tree and global route | ci-time, ci-power-grid, layout-1.2 |
 
 Open items are listed with their figures in `tb/pending`.
 
