@@ -4,30 +4,7 @@
 # Run through the flow's environment with ODB, MODE and CORNER set:
 #   make -C $FLOW_HOME ... run RUN_SCRIPT=scripts/timing_report.tcl ODB=... MODE=func CORNER=slow
 
-unset -nocomplain ::env(EAW_SCAN_FREE)
-
-set corner $::env(CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-# clock wires as the flow estimates them after flow/pre_cts.tcl; with the
-# platform's 51 ohm/um a long clock net read up to 66 ps slower (run
-# full-flat)
-set_wire_rc -clock -layer M5
-# after the clock tree the SDC propagates the clocks
-if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(EAW_ROOT)/constraints/eaw_$::env(MODE).sdc
-if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
-  # the kit has one extraction model, so every corner reads the same wires
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] timing_setup.tcl]
 
 foreach clock {core_clk axil_clk fab_clk} {
   foreach kind {max min} {
