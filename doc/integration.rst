@@ -1,8 +1,8 @@
 Cusk-EAW integration notes
 ==========================
 
-``eaw`` reaches the ISP top as a hard block: a flat ASAP7 layout of 285.498
-by 180.90 um with nine ``fakeram_256x64`` macros inside, signals on M1 to M7
+``eaw`` reaches the ISP top as a hard block: a flat ASAP7 layout of 267.84
+by 169.02 um with nine ``fakeram_256x64`` macros inside, signals on M1 to M7
 and its own supply mesh on M8 and M9.
 The top places it, joins its supply pins on M9, delivers its three clocks
 and two resets, and times the neighbors' paths against its Liberty
@@ -68,6 +68,9 @@ the pixel output to the east, the capture front end to the south and the
 memory fabric to the north.
 Every signal pin is 0.024 um wide and 0.192 um deep at the die edge.
 Positions run from the die's lower left corner and name the pin centers.
+They are release 1.2's (the placed database of run layout-1.2); release
+1.1's die, 285.498 by 180.90 um, has the same pins in the same order at the
+positions that its tagged commit gives.
 
 .. list-table::
    :header-rows: 1
@@ -81,20 +84,20 @@ Positions run from the die's lower left corner and name the pin centers.
        ``s_axis_*``, ``core_rst_n``, ``core_clk``, ``axil_clk``,
        ``axil_rst_n``, ``s_axil_*``, ``irq`` (south to north)
      - M4, 0.288 um
-     - y 73.452 to 122.412, ``core_clk`` at 90.444
+     - y 67.500 to 116.460, ``core_clk`` at 84.492
    * - east
      - ``m_axis_*``
      - M4, 0.288 um
-     - y 87.564 to 93.036
+     - y 81.612 to 87.084
    * - south
      - ``pt_s_data``, ``pt_s_ctrl``, ``pt_s_credit``, with ``fab_clk`` in
        the middle slot (west to east)
      - M5, 0.144 um
-     - x 121.452 to 164.076, ``fab_clk`` at 142.764
+     - x 112.620 to 155.244, ``fab_clk`` at 133.932
    * - north
      - ``pt_n_data``, ``pt_n_ctrl``, ``pt_n_credit``
      - M5, 0.144 um
-     - x 121.452 to 164.076
+     - x 112.620 to 155.244
 
 Bit ``k`` of the write path and of the credit return uses the same slot on
 the south and north edges, so the front end and the fabric connect straight
