@@ -10,31 +10,31 @@ The block is flat on ASAP7 with nine `fakeram_256x64` line stores, and it
 also carries the capture front end's 288-bit write path to the memory fabric
 through two `fab_clk` register stages each way.
 
-![routed layout](runs/img/eco-check-final.png)
+![routed layout](runs/img/signoff-1.2-final.png)
 
-*The final database of run eco-check (run rebuild's route, which repeats
-run closure-2's, with the ECO's threshold swaps and two clock-pin moves):
-standard cells, the nine macros, the supply straps and the signal wires.
-Fill cells are not drawn.*
+*The final database of run signoff-1.2 (release 1.2: run layout-1.2's
+route with the ECO's 54 threshold swaps and one clock-pin move): standard
+cells, the nine macros, the supply straps and the signal wires. Fill cells
+are not drawn.*
 
 ## Status
 
-The signed-off release is **release 1.1**, commit `05fefb5` (tag `v1.1`),
-whose whole sign-off run is run signoff-eco-check (section Release 1.1).
-Release 1.1 is rebuilt from its own commit; `make signoff` at main's head
-builds release 1.2.
-
-Main's head carries **release 1.2**, which is **not signed off** yet.
+The signed-off release is **release 1.2**, commit `3908353` (tag `v1.2`;
+main's head adds only run records and documents after it): `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on run
+layout-1.2's route ended `SIGNOFF PASS` with 28 checks passed (run
+signoff-1.2), and the project's own checks and the boundary check of the
+hand-off views passed beside it (section Release 1.2).
 Its RTL keeps release 1.1's function, latency and targets with 16.6% less
-standard-cell area: 13,754 um2 and 104,044 cells after synthesis against
-16,488 um2 and 126,452 cells (runs baseline-synth and area-rtl), on an
-outline of its own (core 263.52 x 164.70 um, die 267.84 x 169.02 um).
-The locked testbench, the unit benches, coverage and mutants pass on it,
-and the differential comparison with release 1.1's RTL found no difference
-at the ports in 39 runs over every stripe width (section RTL freeze).
-Its layout is under way (run layout-1.2).
+standard-cell area after synthesis (13,754 against 16,488 um2, runs
+baseline-synth and area-rtl) on an outline of its own (core 263.52 x
+164.70 um, die 267.84 x 169.02 um).
+`signoff run signoff/eaw.toml --release` on it was started and had not
+ended when this state was committed (section Release 1.2).
+Release 1.1, commit `05fefb5` (tag `v1.1`), stays buildable from its own
+commit, and its whole sign-off run is run signoff-eco-check.
 
-The rest of this section is release 1.1's sign-off.
+The rest of this section is release 1.1's sign-off (release 1.2's figures
+are in section Release 1.2).
 `make signoff SIGNOFF_ARGS=--record` at
 commit `08fa4ab` rebuilt the final database through the ECO and ended
 `SIGNOFF PASS` with 28 checks passed (run signoff-eco-check, on run
@@ -190,23 +190,19 @@ The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` is a sign-off.
-Detailed routing of this netlist peaks at 45.8 to 46.7 GB as the router
-counts it with its pinned 10 threads (runs closure-2 and rebuild; 47.7 GB
-with 13 in run frozen-outline), because the router's memory grows with the
-share of a pass done. The ECO's route, which holds every other wire,
-peaked at 8.3 GB (runs eco-held and eco-check); on the whole database it
-had reached 47.7 GB (run eco-move).
-`make signoff` therefore needs a machine of 48 GB with at least 8 GB of
-swap, or 56 GB of memory. Run rebuild, on a machine with 47 GB and a 64 GB
-swap file, used none of the swap (45.6 GiB resident at its peak); earlier
-runs on the same kind of machine used up to 5.8 GB of it.
-From a clean checkout, run rebuild reached the routed database in 2 hours
-51 minutes on 15 cores (the detailed route 127 minutes of it), and the ECO,
-the final stages and the sign-off run with the views beside it took about
-another 50 minutes (runs eco-check and signoff-eco-check, in two calls of
-make with a stop between them, so not measured as one run); on the
-machines of earlier sessions the detailed route alone took 211 minutes
-(run closure-2).
+Detailed routing of release 1.2's netlist peaks at 40.3 GB as the router
+counts it with its pinned 10 threads, 41.3 GB resident, and the machine's
+used memory at 41.0 GB, with no swap used (run layout-1.2); release 1.1's
+peaked at 45.8 to 46.7 GB (runs closure-2 and rebuild).
+The ECO's route, which holds every other wire, peaked at 8.3 GB in release
+1.1 (runs eco-held and eco-check).
+`make signoff` therefore needs a machine of 48 GB; a swap file of 8 GB is
+advised as a margin, since the router's memory grows with the share of a
+pass done.
+From a clean checkout, run layout-1.2 reached the routed database in
+2 hours 13 minutes on 15 cores (the detailed route 102 minutes of it), and
+the ECO, the final stages and the sign-off run with the views beside it
+took 39 minutes more in one call of make (run signoff-1.2).
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
@@ -222,9 +218,61 @@ does not apply.
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
 | `python3 scripts/store_tables.py` | regenerates the store slot tables |
 
+## Release 1.2
+
+Release 1.2 is the signed-off design, commit `3908353`, tagged `v1.2`.
+Its design is the final database of run signoff-1.2, which `make signoff`
+rebuilds from a clean checkout (runs layout-1.2 and signoff-1.2): run
+layout-1.2's route (0 router violations after pass 7) with the ECO's 54
+threshold swaps to RVT and one clock-pin move.
+Its whole sign-off run is run signoff-1.2 (`SIGNOFF PASS`, 28 checks
+passed, figures in `runs/signoff.csv`).
+`signoff run signoff/eaw.toml --release` was started on the same database
+at commit `3908353` and had not ended when this section was written; its
+result is not claimed here.
+The hand-off views are built by `make signoff` under `build/views` and are
+not committed; their boundary check passed against flat timing within
+5.4 ps at SS, 2.7 ps at TT and 2.2 ps at FF.
+The pending rows `high_contrast_wrap` and `horizontal_update_weights` (the
+design review's DR-14 and DR-15), `cells_planned` and
+`mutant_active_table_bit` stand in `tb/pending`; no check fails on them.
+
+| figure | release 1.2 (runs layout-1.2, signoff-1.2) | release 1.1 (runs rebuild, signoff-eco-check) |
+|---|---|---|
+| cells, synthesized | 104,035 (with register names kept; 104,044 in the synthesis report) | 126,443 |
+| cells, final database | 112,111 | 135,054 |
+| registers, synthesized | 20,279 | 23,935 |
+| standard-cell area, synthesized | 13,754 um2 | 16,488 um2 |
+| standard-cell area, final | 17,032 um2 | 20,248 um2 |
+| core, die | 263.52 x 164.70 um, 267.84 x 169.02 um (45,270 um2) | 281.178 x 176.58 um, 285.498 x 180.90 um (51,647 um2) |
+| utilization, aspect | 53.8%, 1.600 | 53.5%, 1.592 |
+| setup WNS at SS, TT, FF (`func`) | +12.8, +218.0, +294.2 ps | +8.6, +205.7, +269.8 ps |
+| hold WNS at SS, TT, FF (`func`) | +23.0, +13.4, +3.7 ps | +21.6, +13.7, +5.0 ps |
+| TNS | 0 in every mode and corner | 0 |
+| workload power at TT | 82.03 mW | 89.34 mW |
+| of it clock network | 24.10 mW | 27.73 mW |
+| of it macros | 27.30 mW | 27.43 mW |
+| of it leakage | 1.61 mW | not split in the record |
+| static IR drop, `VDD` and `VSS` | 1.17% (8.21 mV), 1.05% (7.36 mV) | 1.62%, 1.40% |
+| SLVT share | 3.0% of 112,111 | 2.8% of 135,054 |
+| register clock-pin slew at TT | 31.3 ps | 30.1 ps |
+| wire length | 681,995 um | 806,214 um |
+| DRC, LVS | 0 judged markers (92 of 459 windows), clean | 0 (111 of 551 windows), clean |
+| detailed route at 10 threads | 102 minutes, peak 40.3 GB as the router counts it, 41.3 GB resident | 127 minutes, 46.7 GB (45.6 GiB resident) |
+| clean checkout to routed database | 2 hours 13 minutes | 2 hours 51 minutes |
+| ECO, final stages and sign-off run | 39 minutes in one call of make | about 50 minutes in two calls |
+
+The output stall, which set release 1.1's worst setup path at SS
+(`u_stream_out.room` to `u_l1f.g_reader[4].load_q[2]`, +8.6 ps), now
+ends at store writers' clock-gate enables: +168.0 ps at placement with
+ideal clocks and +28.7 ps on the final database with sign-off's SS
+parasitics (`scripts/stall_path.tcl`); the room register drives four gates
+and reaches 463 endpoints. Sign-off's worst setup path at SS is now the
+core reset synchronizer into the level-2/3 store's tick gate (+12.8 ps).
+
 ## Release 1.1
 
-Release 1.1 is the signed-off design, tagged `v1.1`.
+Release 1.1 was the signed-off design before release 1.2, tagged `v1.1`.
 Its design is the final database of run eco-check, which `make signoff`
 rebuilds from a clean checkout (runs rebuild, eco-check and
 signoff-eco-check), with the ECO's 75 threshold swaps and two clock-pin
