@@ -53,8 +53,8 @@ the slow corner's clock-to-output.
      - ``scripts/views/corner.tcl``
 
 The netlists use the kit's cells in three threshold flavors: LVT, SLVT
-where a path needed the speed, and RVT in 61 cells that the ECO slowed for
-hold (run eco-rvt), so the top reads the Liberty files of all three.
+where a path needed the speed, and RVT in 54 cells that the ECO slowed for
+hold (run signoff-1.2), so the top reads the Liberty files of all three.
 An unrouted database gives placement estimates in place of extracted
 parasitics, and views made from it serve only to try the scripts.
 The views are not committed.
@@ -142,8 +142,10 @@ No signal crosses between ``fab_clk`` and the other clocks.
 
 The block's insertion delay, from each clock pin to the register that its
 port budgets count from, is folded into the hand-off constraints.
-On the final database it was (early and late, mode ``func``, extracted
-wires, run signoff-closure-2):
+On release 1.1's final database it was (early and late, mode ``func``,
+extracted wires, run signoff-closure-2; the table was not redrawn for
+release 1.2, whose views carry its own values in the abstract's clock
+arcs and the hand-off constraints):
 
 .. list-table::
    :header-rows: 1
@@ -278,21 +280,22 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are block pins on M9, vertical straps 1.6 um wide from
-y 2.151 to 178.749 um.
-They stand in 13 pairs, one pair every 21.6 um, each ``VSS`` strap 3.2 um
-west of its ``VDD`` strap.
+y 2.151 to 166.869 um (release 1.2's final database, run signoff-1.2).
+``VSS`` has 13 straps, one every 21.6 um from x 6.16 um to 265.36 um (strap
+centers), and ``VDD`` 12, each 3.2 um east of a ``VSS`` strap, from 9.36 um
+to 246.96 um.
 The M8 straps below them run east to west at the same width and pitch.
 The top joins its grid or its bumps to the M9 straps.
 The block's signals stop at M7, so M8 and M9 carry supply alone.
 
-The block's own static drop is 1.62% on ``VDD`` (11.3 mV) and 1.40% on
-``VSS`` (9.81 mV) at 89.36 mW of workload power at the typical corner
+The block's own static drop is 1.17% on ``VDD`` (8.21 mV) and 1.05% on
+``VSS`` (7.36 mV) at 82.03 mW of workload power at the typical corner
 (0.70 V), with every macro clocked and each rail held at its M9 pins, as
-sign-off measured it on the final database of release 1.0 (run
-signoff-eco-rvt); the signed-off database reads the same drops at 89.34 mW
-(run signoff-eco-check).
-Drops of the levels add, so the top's grid and bumps may drop at most 1.38%
-(9.7 mV) on ``VDD`` and 1.60% (11.2 mV) on ``VSS`` up to the block's M9
+sign-off measured it on the final database of release 1.2 (run
+signoff-1.2); release 1.1 read 1.62% and 1.40% at 89.34 mW (run
+signoff-eco-check).
+Drops of the levels add, so the top's grid and bumps may drop at most 1.83%
+(12.8 mV) on ``VDD`` and 1.95% (13.6 mV) on ``VSS`` up to the block's M9
 pins to keep the 3% per rail.
 
 Timing abstract
@@ -369,9 +372,10 @@ flat timing.
      - pass, largest 2.5 ps
 
 The outputs agree within 2.5 ps.
-On the signed-off database (run signoff-eco-check) the largest
-differences were again 5.6, 3.5 and 2.5 ps at SS, TT and FF; the table
-above was not redrawn from that run.
+On release 1.1's signed-off database (run signoff-eco-check) the largest
+differences were again 5.6, 3.5 and 2.5 ps at SS, TT and FF, and on
+release 1.2's (run signoff-1.2) 5.4, 2.7 and 2.2 ps; the table above was
+not redrawn from those runs.
 The inputs' values were taken with an ideal edge at the port, while flat
 timing sees the slew of the outside driver, so their setup reads better
 and their hold worse through the abstract.
@@ -408,8 +412,8 @@ The following figures rest on it and are estimates:
 - the macro read of 218 ps clock-to-output and every slack at SS and FF on a
   path into or out of a macro, hold into the macros included;
 - the macros' share of the workload power (1.345 pJ on each clock edge,
-  2.85 mW at 1.06 GHz, and 0.13 mW of leakage each) and so the 88.0 mW and
-  the static drop above.
+  2.85 mW at 1.06 GHz, and 0.13 mW of leakage each; 27.30 mW for the nine
+  in run signoff-1.2) and so the 82.03 mW and the static drop above.
 
 No port path passes through a macro, so the abstract's arcs do not depend
 on the macro view.
