@@ -103,3 +103,13 @@ store's tick gate enable (+12.8 ps).
 
 The final database of run signoff-1.2 (after the ECO, fill and the final
 report), drawn by ``scripts/layout_routed.tcl``.
+
+Release run
+-----------
+
+Run ``release-1.2``: ``signoff run signoff/eaw.toml --release --out
+build/release -j 12`` at commit ``3908353`` on the same final database,
+14:36 to 14:59::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS eaw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -28,8 +28,8 @@ Its RTL keeps release 1.1's function, latency and targets with 16.6% less
 standard-cell area after synthesis (13,754 against 16,488 um2, runs
 baseline-synth and area-rtl) on an outline of its own (core 263.52 x
 164.70 um, die 267.84 x 169.02 um).
-`signoff run signoff/eaw.toml --release` on it was started and had not
-ended when this state was committed (section Release 1.2).
+`signoff run signoff/eaw.toml --release` on it ended `SIGNOFF PASS` with
+29 checks passed, the record check 20 of 20 (run release-1.2).
 Release 1.1, commit `05fefb5` (tag `v1.1`), stays buildable from its own
 commit, and its whole sign-off run is run signoff-eco-check.
 
@@ -227,9 +227,10 @@ layout-1.2's route (0 router violations after pass 7) with the ECO's 54
 threshold swaps to RVT and one clock-pin move.
 Its whole sign-off run is run signoff-1.2 (`SIGNOFF PASS`, 28 checks
 passed, figures in `runs/signoff.csv`).
-`signoff run signoff/eaw.toml --release` was started on the same database
-at commit `3908353` and had not ended when this section was written; its
-result is not claimed here.
+`signoff run signoff/eaw.toml --release` on the same database at commit
+`3908353` ended `SIGNOFF PASS` with 29 checks passed, the record check
+among them (20 of 20 figures within their tolerance of `runs/signoff.csv`;
+run release-1.2, 12 threads, 22 minutes).
 The hand-off views are built by `make signoff` under `build/views` and are
 not committed; their boundary check passed against flat timing within
 5.4 ps at SS, 2.7 ps at TT and 2.2 ps at FF.
