@@ -138,13 +138,13 @@ ECO_CLOCK_MOVES ?= 1
 # SLVT alone (flow/config.mk), so their stamps stay as they are.
 LATE_VT := ASAP7_USE_VT="LVT SLVT RVT"
 eco: $(RESULTS)/5_route.odb
+# The ECO judges the faster grade, whose periods the flow closes to.
 $(STAMPS)/eco_signoff: $(STAMPS)/route FORCE
-	$(call stamp,signoff/eaw.toml,route,$(ECO_SPEF))
+	$(call stamp,signoff/eaw_1150.toml signoff/eaw_design.toml constraints/eaw_func.sdc,route,$(ECO_SPEF))
 $(ECO_SPEF): $(STAMPS)/eco_signoff $(RESULTS)/5_2_route_drt.odb
 	rm -f $@
 	mkdir -p $(ECO_SIGNOFF)
-	sed 's|^odb = .*|odb = "$(RESULTS)/5_2_route_drt.odb"|' signoff/eaw.toml >$(ECO_SIGNOFF)/eaw_routed.toml
-	-signoff run $(ECO_SIGNOFF)/eaw_routed.toml --only slack --out $(ECO_SIGNOFF)/run -j $(SIGNOFF_CORES)
+	-signoff run signoff/eaw_1150.toml -D odb=$(RESULTS)/5_2_route_drt.odb --only slack --out $(ECO_SIGNOFF)/run -j $(SIGNOFF_CORES)
 	test -s $@
 $(STAMPS)/eco_edit: $(STAMPS)/eco_signoff FORCE
 	$(call stamp,flow/eco/hold.tcl,eco_signoff,$(RESULTS)/5_2_eco_edit.odb)
@@ -196,20 +196,25 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
 # frame time) come from the sign-off run, and SIGNOFF_ARGS=--record keeps
 # its figures
 SIGNOFF_ARGS ?=
-# The own checks and the views (3 threads) run beside the sign-off run, each
-# into its log, shown whole at the end.
+# Both grades are signed off on the one final database, each into its own
+# folder, since a run empties its folder. The 1.06 GHz run's output is shown
+# as it goes; the 1.15 GHz run, the own checks and the views (3 threads) run
+# beside it, each into its log, shown whole at the end.
 signoff: final
 	status=0; mkdir -p build; \
 	scripts/own_checks.sh $(RESULTS)/6_final.odb build/own_checks >build/own_checks.log 2>&1 & own=$$!; \
 	{ $(MAKE) --no-print-directory views && scripts/views/boundary_check.sh $(VIEWS_OUT); } >build/views.log 2>&1 & views=$$!; \
+	signoff run signoff/eaw_1150.toml --out build/signoff_1150 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) >build/signoff_1150.log 2>&1 & grade=$$!; \
 	signoff run signoff/eaw.toml --out build/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$grade || { status=1; echo "signoff: the 1.15 GHz grade did not pass"; }; \
 	wait $$own || { status=1; echo "signoff: own checks failed"; }; \
 	wait $$views || { status=1; echo "signoff: views or boundary check failed"; }; \
-	cat build/own_checks.log build/views.log; \
+	cat build/signoff_1150.log build/own_checks.log build/views.log; \
 	exit $$status
 
 early: place
-	signoff run signoff/eaw.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/eaw.toml --early $(RESULTS)/3_place.odb --out build/early
+	signoff run signoff/eaw_1150.toml --early $(RESULTS)/3_place.odb --out build/early_1150
 
 clean-flow:
 	rm -rf $(WORK)

@@ -48,11 +48,14 @@ make place "${settings[@]}"
 placed=$results/3_place.odb
 test -s "$placed"
 
-# The early run is the longest of the checks, so the tool reports (one
-# session a mode) and the floorplan check run beside it.
+# The early runs are the longest of the checks, so the tool reports (one
+# session a mode) and the floorplan check run beside them.
 step "early sign-off, flow reports and floorplan check"
-signoff run signoff/eaw.toml --early "$placed" --out "$out/early" -j "$((threads - 2))" >"$out/early.log" 2>&1 &
+# Both grades' constraints are judged on the one placed database.
+signoff run signoff/eaw.toml --early "$placed" --out "$out/early" -j "$((threads / 2))" >"$out/early.log" 2>&1 &
 early_run=$!
+signoff run signoff/eaw_1150.toml --early "$placed" --out "$out/early_1150" -j "$((threads / 2))" >"$out/early_1150.log" 2>&1 &
+early_grade=$!
 
 orfs=(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$work")
 # The power grid check reads no constraints, so it runs once a supply net
@@ -134,7 +137,13 @@ early=0
 wait "$early_run" || early=1
 cat "$out/early.log"
 if ((early)); then
-  fail "early sign-off"
+  fail "early sign-off at 1.06 GHz"
+fi
+early=0
+wait "$early_grade" || early=1
+cat "$out/early_1150.log"
+if ((early)); then
+  fail "early sign-off at 1.15 GHz"
 fi
 
 step done

@@ -1,7 +1,18 @@
 # units: ps, fF
 
+# speed grade
+# The periods default to the 1.15 GHz grade that the flow closes to. The
+# 1.06 GHz grade's sign-off sets EAW_CORE_PERIOD to 943. axil_clk is always
+# core_clk divided by two.
+if {[info exists ::env(EAW_CORE_PERIOD)]} {
+  set core_period $::env(EAW_CORE_PERIOD)
+} else {
+  set core_period 869
+}
+set axil_period [expr {2 * $core_period}]
+
 # core_clk
-create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -9,7 +20,7 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 # The ISP clock controller divides core_clk by two and aligns the rising
 # edges, so axil_clk is a clock of its own port that is timed as synchronous
 # to core_clk, with no exception between them.
-create_clock -name axil_clk -period 1886 -waveform {0 943} [get_ports axil_clk]
+create_clock -name axil_clk -period $axil_period -waveform [list 0 $core_period] [get_ports axil_clk]
 set_clock_uncertainty -setup 60 [get_clocks axil_clk]
 set_clock_uncertainty -hold 10 [get_clocks axil_clk]
 
@@ -78,7 +89,7 @@ set_output_delay {*}$fab_outside -min 0 $fab_outputs
 # to the synchronous resets and to the ready and valid ports, and released on
 # a clock edge. The assertion is bounded to one axil_clk period, which leaves
 # room for the AXI4-Lite output budget.
-set_max_delay -ignore_clock_latency 1886 -from [get_ports {core_rst_n axil_rst_n}]
+set_max_delay -ignore_clock_latency $axil_period -from [get_ports {core_rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}]
 
 # scan inputs

@@ -53,6 +53,9 @@ export SYNTH_ARGS = -noabc
 # design reads are kept from merging, so that each flop has its RTL name.
 export SYNTH_CANONICALIZE_TCL = $(EAW_ROOT)/flow/synth_names.tcl
 export ABC_AREA = 1
+# The flow takes ABC's target from the SDC's first -period by pattern, which
+# the SDC's period variable defeats, so the 1.15 GHz grade's period is given.
+export ABC_CLOCK_PERIOD_IN_PS = 869
 
 # floorplan
 # Timing repair at the floorplan has no placement to work from and took six
