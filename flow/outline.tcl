@@ -25,7 +25,6 @@ set band_min 30.0
 # Fences at 50% converged long before the rest of the core and then stopped
 # global placement as divergent (GPL-0307).
 set fence_density 0.35
-set fence_rows_min 8
 
 # Placement removes the synthesis buffers and adds port and repair buffers
 # in about equal measure, so the placed area is taken as the synthesized area
@@ -196,72 +195,34 @@ set core_y1 $margin
 set core_x2 [expr {$core_x1 + $core_width}]
 set core_y2 [expr {$core_y1 + $core_height}]
 
-# channel widths
-# Every region gets the same cell density. The band over a macro column is
-# shared by the regions on either side, and the weight macro takes its area
-# from the center channel.
-set free_area [expr {$core_width * $core_height - $macro_area}]
-set density [expr {$cell_area * $growth / $free_area}]
-set column_band [expr {$macro_width * $band}]
-set share_count [dict create west 1 b 2 center 2 d 2 east 1]
-set minimum [dict create west $macro_width b $macro_width \
-  center [expr {2 * ($macro_width + $halo_x)}] d $macro_width east $macro_width]
-foreach region {west b center d east} {
-  set need [expr {[dict get $region_area $region] * $growth / $density}]
-  set need [expr {$need - [dict get $share_count $region] * $column_band / 2}]
-  if {$region eq "center"} {
-    set need [expr {$need + $macro_width * $macro_height}]
-  }
-  dict set region_width $region [expr {max($need / $core_height, 0.0)}]
-}
-
-# regions below their minimum width are held there and the rest scaled
-set free_width [expr {$core_width - 4 * $macro_width}]
-set held {}
-for {set pass 0} {$pass < 5} {incr pass} {
-  set open_sum 0.0
-  set held_sum 0.0
-  dict for {region width} $region_width {
-    if {$region in $held} {
-      set held_sum [expr {$held_sum + [dict get $minimum $region]}]
-    } else {
-      set open_sum [expr {$open_sum + $width}]
-    }
-  }
-  set scale [expr {($free_width - $held_sum) / $open_sum}]
-  set changed 0
-  dict for {region width} $region_width {
-    if {$region ni $held && $width * $scale < [dict get $minimum $region]} {
-      lappend held $region
-      set changed 1
-    }
-  }
-  if {!$changed} {
-    break
-  }
-}
-dict for {region width} $region_width {
-  dict set region_width $region [expr {$region in $held ? [dict get $minimum $region] : $width * $scale}]
-}
-set x $core_x1
+# channels and macro columns
+# Release 1.2's channel widths and macro origins are held fixed, so that a
+# new netlist keeps the block's footprint for chip integration. Each entry
+# is a region's west and east edge; the store's macro pair stands at the
+# east edge, flush south and north.
 set macro_y_south $core_y1
 set macro_y_north [expr {floor(($core_y2 - $macro_height) / $track) * $track}]
+set region_edges {
+  west   2.160   21.330
+  b      38.050  65.428
+  center 82.148  128.318
+  d      145.038 232.248
+  east   248.968 265.680
+}
 set layout [dict create]
-set column 0
-foreach region {west b center d east} store {l1f l1d l23 l1i {}} orient {MY R0 MY R0 {}} {
-  set width [expr {round([dict get $region_width $region] / $site) * $site}]
-  if {$region eq "east"} {
-    set width [expr {$core_x2 - $x}]
-  }
-  dict set layout region $region [list $x [expr {$x + $width}] [dict get $region_area $region]]
-  set x [expr {$x + $width}]
+foreach {region x1 x2} $region_edges store {l1f l1d l23 l1i {}} orient {MY R0 MY R0 {}} {
+  dict set layout region $region [list $x1 $x2 [dict get $region_area $region]]
   if {$store eq ""} {
     continue
   }
-  dict set layout macro ${store}0 [list $x $macro_y_south $orient]
-  dict set layout macro ${store}1 [list $x $macro_y_north $orient]
-  set x [expr {$x + $macro_width}]
+  dict set layout macro ${store}0 [list $x2 $macro_y_south $orient]
+  dict set layout macro ${store}1 [list $x2 $macro_y_north $orient]
 }
+if {abs($x2 - $core_x2) > 0.001} {
+  error "outline: the east region ends at $x2, not at the core edge"
+}
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set density [expr {$cell_area * $growth / $free_area}]
 
 # weight macro
 # It stands at the west side of the center channel, flush south, with its
@@ -269,26 +230,23 @@ foreach region {west b center d east} store {l1f l1d l23 l1i {}} orient {MY R0 M
 lassign [dict get $layout region center] center_x1 center_x2
 set weight_x [expr {$center_x1 + ceil($halo_x / $site) * $site}]
 dict set layout macro wt [list $weight_x $macro_y_south MY]
-set center_x [expr {($core_x1 + $core_x2) / 2}]
 
 # pass-through pins and fences
 # Each bit enters south and leaves north at the same x, 3 M5 tracks apart,
-# and its two stages sit in fences of the same span at 40% and 60% of the
-# core height.
+# and its two stages sit in fences at 40% and 60% of the core height, held
+# at release 1.2's boxes.
 set pt_pitch [expr {3 * $track}]
-set pt_slots 297
-set pt_span [expr {$pt_slots * $pt_pitch}]
-set fence_rows [expr {max($fence_rows_min, int(ceil($fence_area * $growth / 2 / $fence_density / $pt_span / $row)))}]
-set fence_height [expr {$fence_rows * $row}]
-foreach name {lower upper} fraction {0.4 0.6} {
-  set y_center [expr {$core_y1 + $fraction * $core_height}]
-  set y1 [expr {$core_y1 + round(($y_center - $fence_height / 2 - $core_y1) / $row) * $row}]
-  set x1 [expr {$core_x1 + round(($center_x - $pt_span / 2 - $core_x1) / $site) * $site}]
-  set box [list $x1 $y1 [expr {$x1 + round($pt_span / $site) * $site}] [expr {$y1 + $fence_height}]]
-  if {[lindex $box 1] < $core_y1 + $macro_height + $halo_y || [lindex $box 3] > $macro_y_north - $halo_y} {
+dict set layout fence lower {112.536 63.990 155.304 72.090}
+dict set layout fence upper {112.536 96.930 155.304 105.030}
+foreach name {lower upper} {
+  lassign [dict get $layout fence $name] x1 y1 x2 y2
+  if {$y1 < $core_y1 + $macro_height + $halo_y || $y2 > $macro_y_north - $halo_y} {
     error "outline: the $name fence leaves the central band"
   }
-  dict set layout fence $name $box
+  set fence_fill [expr {$fence_area * $growth / 2 / (($x2 - $x1) * ($y2 - $y1))}]
+  if {$fence_fill > $fence_density} {
+    error [format "outline: the %s fence would be %.2f full, above %.2f" $name $fence_fill $fence_density]
+  }
 }
 
 dict set layout core [lmap value [list $core_x1 $core_y1 $core_x2 $core_y2] {format %.3f $value}]
