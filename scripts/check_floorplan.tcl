@@ -72,13 +72,43 @@ if {$routed} {
 result utilization $ok [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; %s)" \
   $utilization $cell_area $macro_area [expr {$core_width * $core_height}] $bound]
 
+# release 1.2 footprint
+# Boxes and macro corners of runs layout-1.2 and signoff-1.2, in database
+# units (1000 per um). A macro's corner is its lower-left corner, which
+# place_macro sets and getLocation returns. getOrigin is the master's origin
+# after the transform, so under MY it lies on the east edge (38050 for
+# u_l1f_ram0 at 21330).
+set release {
+  die   {0 0 267840 169020}
+  core  {2160 2160 265680 166860}
+  macro {
+    l1f0 {21330 2160 MY}
+    l1f1 {21330 124848 MY}
+    l1d0 {65428 2160 R0}
+    l1d1 {65428 124848 R0}
+    wt   {83228 2160 MY}
+    l230 {128318 2160 MY}
+    l231 {128318 124848 MY}
+    l1i0 {232248 2160 R0}
+    l1i1 {232248 124848 R0}
+  }
+  fence {
+    pt_lower {112536 63990 155304 72090}
+    pt_upper {112536 96930 155304 105030}
+  }
+}
+
+proc box_um {box} {
+  return [lmap value $box {format %.3f [um $value]}]
+}
+
 # outline fixed at RTL freeze
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
-result outline [expr {abs($core_width - 263.52) < 0.001 && abs($core_height - 164.70) < 0.001 &&
-    abs($die_width - 267.84) < 0.001 && abs($die_height - 169.02) < 0.001}] \
-  [format "core %.3f x %.3f um, die %.3f x %.3f um (263.52 x 164.70, 267.84 x 169.02)" \
-    $core_width $core_height $die_width $die_height]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+result outline [expr {$dbu == 1000 && $die_box eq [dict get $release die] && $core_box eq [dict get $release core]}] \
+  [format "core %s um (%.3f x %.3f), die %s um, %d units per um (release 1.2: core %s, die %s)" \
+    [box_um $core_box] $core_width $core_height [box_um $die_box] [expr {int($dbu)}] \
+    [box_um [dict get $release core]] [box_um [dict get $release die]]]
 
 # aspect ratio
 set aspect [expr {$core_width / $core_height}]
@@ -143,6 +173,38 @@ if {[dict exists $column_x wt] && [llength $order] == 4} {
 }
 result macros [expr {[llength $macros] == 9 && ![llength $problems]}] \
   "[llength $macros] macros [join $problems {; }]"
+
+# macro corners and orientations of release 1.2
+set moved {}
+set keys {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp {(l1f|l1d|l1i|l23|wt)} $name store]} {
+    lappend moved "$name has no store"
+    continue
+  }
+  set half [lindex [regexp -all -inline {ram_?([01])} $name] end]
+  set key [expr {$store eq "wt" ? "wt" : "$store$half"}]
+  if {![dict exists $release macro $key] || $key in $keys} {
+    lappend moved "$name ($key) has no place of its own"
+    continue
+  }
+  lappend keys $key
+  set placed [list {*}[$inst getLocation] [$inst getOrient]]
+  set target [dict get $release macro $key]
+  if {$placed ne $target} {
+    lappend moved [format "%s (%s) at %.3f %.3f %s, not %.3f %.3f %s" $name $key \
+      [um [lindex $placed 0]] [um [lindex $placed 1]] [lindex $placed 2] \
+      [um [lindex $target 0]] [um [lindex $target 1]] [lindex $target 2]]
+  }
+}
+foreach key [dict keys [dict get $release macro]] {
+  if {$key ni $keys} {
+    lappend moved "no macro for $key"
+  }
+}
+result origins [expr {![llength $moved]}] \
+  "[llength $keys] of 9 macros checked against release 1.2, [llength $moved] moved [join $moved {; }]"
 
 # keep-out around macros
 set halo_x [expr {round($::env(HALO_X) * $dbu)}]
@@ -410,7 +472,15 @@ result scan [expr {![llength $faults]}] "[join $summary {, }] [lrange $faults 0 
 
 # fences
 set outside {}
+set shifted {}
 foreach region [$block getRegions] {
+  set name [$region getName]
+  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+  if {![dict exists $release fence $name]} {
+    lappend shifted "$name is not a fence of release 1.2"
+  } elseif {$boxes ne [list [dict get $release fence $name]]} {
+    lappend shifted "$name at [join [lmap box $boxes {box_um $box}] {, }] um, not [box_um [dict get $release fence $name]]"
+  }
   foreach box [$region getBoundaries] {
     foreach group [$region getGroups] {
       foreach inst [$group getInsts] {
@@ -422,8 +492,13 @@ foreach region [$block getRegions] {
     }
   }
 }
-result fences [expr {[llength [$block getRegions]] == 2 && ![llength $outside]}] \
-  "[llength [$block getRegions]] fences, [llength $outside] members outside [lrange $outside 0 4]"
+foreach name [dict keys [dict get $release fence]] {
+  if {[$block findRegion $name] eq "NULL"} {
+    lappend shifted "no fence $name"
+  }
+}
+result fences [expr {[llength [$block getRegions]] == 2 && ![llength $outside] && ![llength $shifted]}] \
+  "[llength [$block getRegions]] fences, [llength $shifted] off release 1.2's boxes, [llength $outside] members outside [join [concat $shifted [lrange $outside 0 4]] {; }]"
 
 if {$::failures} {
   puts "check_floorplan: $::failures checks failed"
