@@ -10,8 +10,8 @@ The 288-bit fabric write path crosses the block south to north through the
 center, and its credit return runs north to south beside it.
 
 The floorplan is built by the flow's own scripts, which find every object
-by query: ``flow/outline.tcl`` sizes the channels within the fixed outline
-from the synthesized netlist, ``flow/pins.tcl`` places the ports, ``flow/macros.tcl``
+by query: ``flow/outline.tcl`` writes the fixed outline, the channels and
+the fence boxes, ``flow/pins.tcl`` places the ports, ``flow/macros.tcl``
 places the macros and the pass-through fences, ``flow/pdn.tcl`` builds the
 power grid, and ``flow/scan_replace.tcl`` and ``flow/scan_stitch.tcl``
 insert the scan chains.
@@ -42,10 +42,10 @@ number of flops.
    * - standard cells, synthesized
      - 16,488 um\ :sup:`2`
      - 13,754 um\ :sup:`2`
-   * - registers
+   * - registers, synthesized
      - 23,935
-     - 20,273
-   * - standard cells after the tree and repair
+     - 20,279
+   * - standard cells after the tree and repair, planned
      - 20,490 um\ :sup:`2` (run full-flat)
      - 17,094 um\ :sup:`2` (estimate)
    * - macro area (nine of 16.72 by 42.0 um)
@@ -60,6 +60,15 @@ number of flops.
    * - utilization at that area
      - 54.0%
      - 54.0%
+   * - standard cells, final database
+     - 20,248 um\ :sup:`2` (run signoff-eco-check)
+     - 17,032 um\ :sup:`2` (run signoff-1.2)
+   * - utilization, final database
+     - 53.5%
+     - 53.8%
+
+Release 1.2's final database came out 0.4% below the estimate.
+Register counts include the six flops of the reset synchronizers.
 
 The core height is a whole number of row pairs (305 of 0.54 um) and the
 width a whole number of sites (4,880 of 0.054 um).
@@ -70,8 +79,8 @@ Two macros stacked in a column take 84 um, which leaves a central band of
 The channel widths, the fences and the pin spreads follow from the outline
 and the netlist as below, and the power grid keeps its pitches.
 
-Before the freeze the outline followed every synthesis at 54% of the
-synthesized area with scan flops.
+Before release 1.1's freeze the outline followed every synthesis at 54% of
+the synthesized area with scan flops.
 The planning estimate of 6,800 um\ :sup:`2` of cells gave a core of
 196.51 by 123.66 um, and the flat netlist a core of 267.62 by 167.40 um, on
 which the final database reached 59.8% (run full-flat).
@@ -237,8 +246,14 @@ the weight macro's minimum still holds the center channel open.
 The pass-through fences keep their span, since the pin pitch fixes it, and
 stay at 40% and 60% of the core height inside the 80.70 um band.
 The power grid keeps its pitches, since the power density of the smaller
-netlist on the smaller core stays close to release 1.1's and its drop was
-1.62%.
+netlist on the smaller core stays close to release 1.1's, whose drop was
+1.62%, and release 1.2's drop is 1.17% (run signoff-1.2).
+
+Release 1.2's channels, macro origins and fence boxes were derived by these
+rules.
+``flow/outline.tcl`` now holds them fixed at release 1.2's values, so that a
+new netlist keeps the footprint that chip integration has, and it stops
+when a fence would be filled above its 35% density.
 
 Pins
 ----
@@ -281,7 +296,8 @@ Pass-through fences
 -------------------
 
 The two register stages of each direction stand in two exclusive fences of
-the same span as the pins, centered on the core's vertical axis:
+the same span as the pins, centered on the core's vertical axis (release
+1.2's boxes, x 112.536 to 155.304 um):
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +306,11 @@ the same span as the pins, centered on the core's vertical axis:
      - height
      - contents
    * - ``pt_lower``
-     - 40% of the core height
+     - 40% of the core height, y 63.990 to 72.090 um
      - first stage of ``pt_s_data`` and ``pt_s_ctrl``, second stage of the
        credit return
    * - ``pt_upper``
-     - 60% of the core height
+     - 60% of the core height, y 96.930 to 105.030 um
      - second stage of the write path, first stage of the credit return
 
 The stages are found from the ports through at most a few buffers and
@@ -420,9 +436,10 @@ The remaining 10.6 mV covers the via stacks and the macros, whose current
 enters the M5 straps over a 16.72 um width.
 The M7 straps set most of the drop, and they are kept sparse so that M7
 stays free for the pass-through.
-These figures are an estimate, since the workload power is not measured
-yet.
-Sign-off's drop analysis on the routed design is the measured result.
+These figures are a bound derived before the workload power was measured.
+Sign-off measured 1.17% on ``VDD`` and 1.05% on ``VSS`` at 82.03 mW of
+workload power on release 1.2's final database (run signoff-1.2), and 1.62%
+and 1.40% at 89.34 mW on release 1.1's (run signoff-eco-check).
 
 Clocks
 ------
@@ -485,9 +502,10 @@ The tree builder balances each clock alone, so after the tree is built
 two clocks and delays the ``axil_clk`` root by a chain of ``BUFx4f``
 buffers beside the port until the mean ``axil_clk`` arrival at those
 registers is within half a buffer of the mean ``core_clk`` arrival.
-In run ``full-flat`` the tree gave 443.2 ps at 668 ``core_clk`` registers
-and 298.4 ps at 663 ``axil_clk`` registers, and nine buffers brought
-``axil_clk`` to 450.7 ps.
+In run ``layout-1.2`` the tree gave 408.3 ps at 668 ``core_clk`` registers
+and 304.5 ps at 663 ``axil_clk`` registers, and six buffers brought
+``axil_clk`` to 405.8 ps (release 1.1, run ``full-flat``: 443.2 and
+298.4 ps, nine buffers to 450.7 ps).
 ``fab_clk`` enters at the south center and serves only the two fences,
 which share no path with the other domains.
 
@@ -526,6 +544,10 @@ second try, with those two nets routed again, left none round the routed
 nets).
 The same checker run in the route's own session found none of the 5.
 The moves are on by default (``ECO_CLOCK_MOVES=0`` turns them off).
+In release 1.2 the ECO moved one pin, ``u_regs.thr_q[0][4]``, from a leaf
+55.3 um away to one 5.5 um away, and its route took two tries, the second
+with ``net10043`` and ``_016864_`` routed again; the worst clock pin saw
+31.3 ps at TT (run ``signoff-1.2``).
 
 Scan
 ----
@@ -570,6 +592,10 @@ differ only in their implant layers:
   ``u_l23_ram0``, whose macro clock arrives about 93 ps after the
   launching registers' clock).
 
+In release 1.2 the ECO made 54 swaps to RVT and none to SLVT, since setup
+at SS read +13.3 ps before it, and the SLVT share of the final database is
+3.0% (run ``signoff-1.2``).
+
 RVT enters the flow only from the ECO on: the Makefile passes
 ``ASAP7_USE_VT="LVT SLVT RVT"`` to the ECO, fill, final and view stages,
 so the stages before them, and their stamps, stay as they were.
@@ -588,7 +614,7 @@ document:
    * - utilization
      - 54% within 2 points once routed, at most 56% before
    * - outline
-     - core 281.178 by 176.58 um, die 285.498 by 180.90 um
+     - core 263.52 by 164.70 um, die 267.84 by 169.02 um (release 1.2)
    * - aspect
      - core width over height 1.6 within 0.05
    * - slvt
@@ -610,3 +636,12 @@ document:
        chain, chains per domain as above
    * - fences
      - two fences, every member inside its fence
+
+The block keeps release 1.2's footprint, so the check also compares it with
+that release as placed and signed off (runs layout-1.2 and signoff-1.2).
+The outline item requires the die and core boxes to be equal, the origins
+item every macro's lower-left corner and orientation, and the fences item
+the boxes of ``pt_lower`` and ``pt_upper``, all to the database unit
+(0.001 um).
+A macro or a fence moved by one placement site fails the check (run
+fixed-outline).

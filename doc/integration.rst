@@ -20,6 +20,12 @@ Views
 Every corner is written in an openroad session of its own with that
 corner's Liberty alone, since with several corners loaded a fast view took
 the slow corner's clock-to-output.
+The views take their clock periods from the mode's constraints.
+Release 1.2's commit gives ``core_clk`` 0.943 ns, while the constraints of
+later commits default to the 0.869 ns of a 1.15 GHz grade that is not
+signed off, so there the views of the 1.06 GHz grade must be built with
+``EAW_CORE_PERIOD=943`` in the environment (``EAW_CORE_PERIOD=943 make
+views``).
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +148,9 @@ No signal crosses between ``fab_clk`` and the other clocks.
 
 The block's insertion delay, from each clock pin to the register that its
 port budgets count from, is folded into the hand-off constraints.
-On release 1.1's final database it was (early and late, mode ``func``,
-extracted wires, run signoff-closure-2; the table was not redrawn for
-release 1.2, whose views carry its own values in the abstract's clock
-arcs and the hand-off constraints):
+On release 1.2's final database it is as below (early and late, mode
+``func``, wires extracted by OpenRCX, run handoff-1.2; the views of run
+signoff-1.2 give the same values).
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +160,22 @@ arcs and the hand-off constraints):
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 330.8, 382.0
-     - 268.9, 310.9
-     - 237.2, 275.5
+     - 316.7, 367.0
+     - 256.9, 298.3
+     - 227.1, 263.1
    * - ``axil_clk``
-     - 297.4, 345.2
-     - 228.2, 263.6
-     - 191.8, 219.9
+     - 272.9, 316.9
+     - 209.0, 241.5
+     - 175.0, 202.1
    * - ``fab_clk``
-     - 92.6, 108.3
-     - 77.6, 90.5
-     - 70.0, 81.3
+     - 92.4, 108.4
+     - 77.2, 90.3
+     - 69.7, 81.3
+
+A top balanced to release 1.1 must be balanced again.
+Release 1.1's ``core_clk`` arrived 10 to 15 ps later and its ``axil_clk``
+17 to 28 ps later than release 1.2's, while ``fab_clk`` is within 0.4 ps
+(measured the same way on the database of run signoff-closure-2).
 
 The abstract also gives the spread of the insertion over every register of
 a clock as the clock pin's ``min_clock_tree_path`` and
@@ -346,8 +356,9 @@ The two sides must agree within 10 ps.
 Agreement with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the final database (run signoff-eco-rvt, wires extracted by OpenRCX)
-the check passes at every corner.
+On release 1.2's final database (run handoff-1.2, wires extracted by
+OpenRCX) the check passes at every corner, with the figures of run
+signoff-1.2's own views.
 A positive difference means that the abstract reads the slack better than
 flat timing.
 
@@ -359,45 +370,45 @@ flat timing.
      - outputs, setup and hold (ps)
      - result
    * - SS
-     - +5.6 (``pt_s``), -4.4 (``m_axis``)
-     - +0.8 (``pt_n``), -2.0 (``pt_n``)
-     - pass, largest 5.6 ps
+     - +5.4 (``pt_s``), -4.4 (``m_axis``)
+     - +1.7 (``s_axil``), -1.9 (``pt_n``)
+     - pass, largest 5.4 ps
    * - TT
-     - +3.5 (``pt_s``), -2.8 (``m_axis``)
-     - +0.8 (``pt_n``), -2.1 (``pt_n``)
-     - pass, largest 3.5 ps
+     - +2.7 (``pt_s``), -2.7 (``m_axis``)
+     - +0.9 (``pt_n``), -1.8 (``pt_n``)
+     - pass, largest 2.7 ps
    * - FF
-     - +2.1 (``pt_s``), -1.6 (``m_axis``)
-     - +0.8 (``pt_n``), -2.5 (``pt_n``)
-     - pass, largest 2.5 ps
+     - +1.8 (``pt_s``), -2.1 (``pt_s``)
+     - +0.9 (``pt_n``), -2.2 (``pt_n``)
+     - pass, largest 2.2 ps
 
-The outputs agree within 2.5 ps.
-On release 1.1's signed-off database (run signoff-eco-check) the largest
-differences were again 5.6, 3.5 and 2.5 ps at SS, TT and FF, and on
-release 1.2's (run signoff-1.2) 5.4, 2.7 and 2.2 ps; the table above was
-not redrawn from those runs.
-The inputs' values were taken with an ideal edge at the port, while flat
+The outputs agree within 2.2 ps.
+The inputs' values are taken with an ideal edge at the port, while flat
 timing sees the slew of the outside driver, so their setup reads better
 and their hold worse through the abstract.
-On run closure-1's routed database (run views-abstract) the largest
-differences were 8.9, 3.6 and 2.0 ps, with the ``pt_s`` inputs at SS 1.1 ps
-inside the margin.
 
+The check does not judge the reset pins and ``scan_in``, which are bounded
+only by ``set_max_delay -ignore_clock_latency``.
+The abstract's values include the block's clock insertion, which such a
+bound leaves out, so it reads them 152 to 327 ps better than flat timing.
+The top must time those bounds on the flat netlist.
+
+Given the FF abstract in place of the SS one (``lib/eaw_SS.lib`` replaced by
+``lib/eaw_FF.lib`` of the same views), the check fails at SS on all eleven
+judged port groups, by up to 247.7 ps (``m_axis`` output setup; run
+handoff-1.2).
+On release 1.1's signed-off database (run signoff-eco-check) the largest
+differences were 5.6, 3.5 and 2.5 ps at SS, TT and FF.
+
+The following figures come from release 1.1's earlier databases, on which
+the check and the abstract's margins were developed.
+They show the faults that the check must catch, and they were not measured
+again on release 1.2, since its scripts no longer write such views.
 The views written with the loads (run views-closure-1) read the outputs'
 setup up to 23.3 ps worse and their hold up to 21.1 ps better than flat
 timing at SS (16.4 and 16.2 ps at TT, 12.3 and 11.8 ps at FF).
 A flat side that drove the clock ports as well read the ``pt_s`` inputs'
 setup 11.4 ps apart at SS.
-
-The check does not judge the reset pins and ``scan_in``, which are bounded
-only by ``set_max_delay -ignore_clock_latency``.
-The abstract's values include the block's clock insertion, which such a
-bound leaves out, so it reads them 145 to 353 ps better than flat timing.
-The top must time those bounds on the flat netlist.
-
-Given the FF abstract in place of the SS one (``lib/eaw_SS.lib`` replaced by
-``lib/eaw_FF.lib`` of the same run), the check fails at SS on all eleven
-judged port groups, by up to 271.5 ps (``irq`` setup; run views-abstract).
 Before the derated values and the second output arcs were added, the
 clock-tree database read input setup up to 46 ps and output hold up to
 168 ps better through the abstract.

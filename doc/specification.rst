@@ -327,13 +327,13 @@ line ``4 n_l``.
 The vertical step of level ``l`` emits pair ``m`` (``A[m]`` and ``D[m-1]``)
 while its even row ``2m`` streams in, so:
 
-==========  ===============================  ==========================
-level       pair ``m`` (``A[m]``, ``D[m-1]``)  rate (samples per tick)
-==========  ===============================  ==========================
-1           line ``2m``                      1
-2           line ``4m``                      1/2
-3           line ``8m``                      1/4
-==========  ===============================  ==========================
+==========  ===================================  ==========================
+level       pair ``m`` (``A[m]``, ``D[m-1]``)    rate (samples per tick)
+==========  ===================================  ==========================
+1           line ``2m``                          1
+2           line ``4m``                          1/2
+3           line ``8m``                          1/4
+==========  ===================================  ==========================
 
 The last pair of every level (``m = M``) is formed during line ``H``, the
 first line of the drain, from stored rows alone.
@@ -484,16 +484,22 @@ Size
 
 The block is planned at its measured size.
 Flat synthesis of the release 1.2 RTL with ``WEIGHT_DEPTH`` 16 gives 104,044
-cells, 20,279 of them registers, and 13,754 um\ :sup:`2` of standard cells
-besides the nine macros (6,192 um\ :sup:`2`).
+cells with the nine macros, 20,279 of them registers, and 13,754
+um\ :sup:`2` of standard cells besides the macros (6,192 um\ :sup:`2`; run
+area-rtl).
 Release 1.1 gave 126,452 cells, 23,935 registers and 16,488 um\ :sup:`2`
 with the same flow (run baseline-synth), so release 1.2 is 16.6% smaller in
 cell area at the same function.
+The final database of release 1.2 holds 112,111 cells and 17,032
+um\ :sup:`2` of standard cells once scan, the clock tree, the repair and the
+ECO are in (run signoff-1.2).
 The requirements' first estimate was about 48,000 cells, and trial
 synthesis put every table depth far above it (see the run record Trial
 synthesis and weight-table depth).
 The sign-off size check takes the 96,000 cells of the locked limits as its
 plan and accepts up to 1.5 times that, 144,000 synthesized cells.
+It counted 99,140 on release 1.2's netlist, buffers and ties aside (run
+signoff-1.2).
 
 Flat synthesis names only registers, clock gates and macros after their
 unit, by the first part of the instance name (``u_fwd_l1``, ``u_inv_l23``
