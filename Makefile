@@ -203,7 +203,9 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; mkdir -p build; \
 	scripts/own_checks.sh $(RESULTS)/6_final.odb build/own_checks >build/own_checks.log 2>&1 & own=$$!; \
-	{ $(MAKE) --no-print-directory views && scripts/views/boundary_check.sh $(VIEWS_OUT); } >build/views.log 2>&1 & views=$$!; \
+	{ $(MAKE) --no-print-directory views && scripts/views/boundary_check.sh $(VIEWS_OUT) && \
+	  EAW_CORE_PERIOD=943 $(MAKE) --no-print-directory views VIEWS_OUT=$(VIEWS_OUT_1060) && \
+	  EAW_CORE_PERIOD=943 scripts/views/boundary_check.sh $(VIEWS_OUT_1060); } >build/views.log 2>&1 & views=$$!; \
 	signoff run signoff/eaw_1150.toml --out build/signoff_1150 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) >build/signoff_1150.log 2>&1 & grade=$$!; \
 	signoff run signoff/eaw.toml --out build/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$grade || { status=1; echo "signoff: the 1.15 GHz grade did not pass"; }; \
@@ -243,9 +245,13 @@ ci:
 
 # hand-off views of the final database: GDS, LEF, netlists, and SPEF,
 # Liberty and constraints at each corner
+# The views take the grade from the constraints: build/views holds the
+# 1.15 GHz grade's, and the 1.06 GHz grade's are written into
+# build/views_1060 with EAW_CORE_PERIOD=943 in the environment.
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_ODB:.odb=.gds)
 VIEWS_OUT ?= build/views
+VIEWS_OUT_1060 ?= build/views_1060
 VIEWS_CORNERS ?= SS TT FF
 views_odb = $(abspath $(VIEWS_ODB))
 views_out = $(abspath $(VIEWS_OUT))

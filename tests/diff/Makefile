@@ -1,6 +1,6 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/diff
-RELEASE := 838eab8
+RELEASE := bbf3995
 MACRO := $(ROOT)/tb/models/fakeram_256x64.sv
 
 CANDIDATE ?= $(ROOT)/rtl
@@ -27,8 +27,9 @@ run: $(BIN)
 all: $(BIN)
 	./run_set.sh $(BIN) $(BUILD)/runs
 
-# reference: release 1.1 with every module and package renamed
-$(REF)/renamed:
+# reference: release 1.2 with every module and package renamed
+# the stamp names the commit, so that a new RELEASE replaces an old copy
+$(REF)/renamed.$(RELEASE):
 	rm -rf $(REF)
 	mkdir -p $(REF)
 	set -e; for file in $$(git -C $(ROOT) ls-tree --name-only $(RELEASE) rtl/); do \
@@ -40,7 +41,7 @@ $(REF)/renamed:
 	sed -E -i "s/\b($$names)\b/ref_\1/g" $(REF)/*.sv
 	touch $@
 
-$(BIN): $(REF)/renamed $(call rtl_files,$(CANDIDATE)) $(MACRO) icg_model.sv eaw_diff.sv eaw_diff.cpp
+$(BIN): $(REF)/renamed.$(RELEASE) $(call rtl_files,$(CANDIDATE)) $(MACRO) icg_model.sv eaw_diff.sv eaw_diff.cpp
 	mkdir -p $(OBJ)
 	$(VERILATOR) $(VFLAGS) -Mdir $(OBJ) -o eaw_diff icg_model.sv $(MACRO) \
 		$(call rtl_files,$(CANDIDATE)) $(call rtl_files,$(REF)) eaw_diff.sv $(CURDIR)/eaw_diff.cpp \
