@@ -1,5 +1,57 @@
 set block [ord::get_db_block]
 
+# register clock pins far from their leaf
+# The tree builder closes a leaf on its buffer's load alone and never on
+# distance, so a leaf can end with a register 40 to 55 um from its buffer
+# (run cts-leaves). A register clock pin more than 30 um from its leaf
+# buffer moves to the nearest leaf of the same clock whose buffer is at
+# most half as far. Clock gates keep their leaf.
+set dbu [$block getDbUnitsPerMicron]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root] && [$net getFirstOutput] ne "NULL"} {
+    dict lappend leaves $root $net
+  }
+}
+set moves {}
+dict for {root nets} $leaves {
+  foreach net $nets {
+    lassign [[$net getFirstOutput] getAvgXY] found dx dy
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" || [string match ICG* [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$far <= 30 * $dbu} {
+        continue
+      }
+      set best NULL
+      set nearest $far
+      foreach other $nets {
+        lassign [[$other getFirstOutput] getAvgXY] found ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $nearest} {
+          set best $other
+          set nearest $distance
+        }
+      }
+      if {$best ne "NULL" && 2 * $nearest <= $far} {
+        lappend moves $iterm $best
+        puts [format "cts: clock pin %s/%s from %s (%.1f um) to %s (%.1f um)" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+          [expr {double($far) / $dbu}] [$best getName] [expr {double($nearest) / $dbu}]]
+      }
+    }
+  }
+}
+foreach {iterm net} $moves {
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "cts: [expr {[llength $moves] / 2}] register clock pins moved to a nearer leaf"
+
 # nets of a clock tree below its root
 proc tree_nets {root} {
   set nets [list $root]
