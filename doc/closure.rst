@@ -29,14 +29,19 @@ the same fixes gave on the smaller netlist.
        them on those hops); release 1.2: 920 hold buffers after the tree
        and 811 at global route (run layout-1.2)
    * - hold on routed wires
-     - the flow's own extraction reads hold about 40 ps worse and setup
-       130 ps better than sign-off on the same database; the kit's
-       technology LEF gives the cut layers no resistance, which sign-off
-       sets (likely cause, not isolated by a run); the last misses sat
-       behind a macro clock buffer 171 um from its leaf, 93 ps after the
-       launching flops' clock
-     - the ECO (``make eco``) repairs on sign-off's parasitics of the
-       routed database, by swaps to RVT on hold paths with at least 100 ps
+     - the flow's reports of extracted wires read hold about 40 ps worse
+       and setup 130 ps better than sign-off on the same database, because
+       ``scripts/timing_setup.tcl`` never read its extraction into the
+       timer and so timed each net as its pins' capacitance alone; the
+       extraction itself equals sign-off's, cut resistances included (run
+       correlation); the flow's global-route estimate reads setup 12 to
+       37 ps pessimistic at SS and hold up to 33 ps optimistic at FF at the
+       macros' inputs (run correlation); the last misses sat behind a
+       macro clock buffer 171 um from its leaf, 93 ps after the launching
+       flops' clock
+     - the report reads its extraction back as a SPEF, ahead of the SDC
+       (run correlation); the ECO (``make eco``) repairs on sign-off's
+       parasitics of the routed database, by swaps to RVT on hold paths with at least 100 ps
        of setup slack, which keep every wire
      - 29 hold buffers did not fit a route (run closure-2-eco); 61 swaps to
        RVT took hold at FF from -9.3 to +5.0 ps with no router (runs

@@ -54,6 +54,10 @@ faster in the flow, so setup better and hold worse), but it was not
 isolated by a run.
 Every extracted figure of the flow in earlier records (``timing_report.tcl``
 with ``EXTRACT=1``) carries this gap.
+Run correlation later found its cause in the report script, not in the
+vias: the script never read its extraction into the timer, which then
+timed every net as its pins' capacitance alone, and the extraction equals
+sign-off's once it is read.
 
 On the flow's extraction the repair found 17,857 endpoints under its margin
 and ran at two to four endpoints a second; it was stopped after 7,490 of

@@ -10,15 +10,21 @@ read_db $::env(ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc $::env(EAW_ROOT)/constraints/eaw_func.sdc
 
+# Extracted wires go in ahead of the SDC, whose port budgets read the clock
+# arrival, and through a SPEF, since the timer does not see what
+# extract_parasitics keeps in the database (run correlation).
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
 if {$parasitics eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-} elseif {$parasitics eq "global"} {
+  write_spef $::env(RESULTS_DIR)/slew_extract.spef
+  read_spef $::env(RESULTS_DIR)/slew_extract.spef
+}
+read_sdc $::env(EAW_ROOT)/constraints/eaw_func.sdc
+if {$parasitics eq "global"} {
   estimate_parasitics -global_routing
-} else {
+} elseif {$parasitics ne "extract"} {
   estimate_parasitics -placement
 }
 

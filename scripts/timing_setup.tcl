@@ -19,14 +19,26 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(EAW_ROOT)/constraints/eaw_$::env(MODE).sdc
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} elseif {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+
+# routed wires ahead of the constraints
+# The SDC takes the mean clock arrival for its port budgets when it is read,
+# so the wires are annotated first, as sign-off does. extract_parasitics
+# keeps its result in the database, where the timer does not see it, so the
+# extraction is written out and read back (without that, every net timed as
+# its pin capacitance alone in run correlation).
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef eq "" && [info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
   # the kit has one extraction model, so every corner reads the same wires
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
-  estimate_parasitics -placement
+  set spef $::env(RESULTS_DIR)/[file rootname [file tail $::env(ODB)]]_$corner.spef
+  write_spef $spef
+}
+if {$spef ne ""} {
+  read_spef $spef
 }
 
+read_sdc $::env(EAW_ROOT)/constraints/eaw_$::env(MODE).sdc
+if {$spef eq ""} {
+  estimate_parasitics -placement
+}

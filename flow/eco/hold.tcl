@@ -20,6 +20,12 @@ if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
 if {![llength [get_lib_cells -quiet */BUFx2_ASAP7_75t_R]]} {
   error "eco: no RVT timing; run with ASAP7_USE_VT listing RVT"
 }
+# sign-off's parasitics, read ahead of the SDC as sign-off does, since the
+# port budgets take the clock arrival when they are read
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 read_sdc $::env(EAW_ROOT)/constraints/eaw_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -30,14 +36,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 set block [ord::get_db_block]
 
-# sign-off's parasitics
-# The flow's own extraction read hold about 40 ps worse and setup 130 ps
-# better than sign-off on run closure-1's routed database, so the repair
-# works on the wires as sign-off extracted them from this database.
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 proc hold_summary {label} {
   foreach corner $::env(CORNERS) {
     set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
