@@ -19,17 +19,27 @@ Clocks
      - source
      - registers
    * - ``core_clk``
-     - 0.943 ns (1.06 GHz)
+     - 0.943 ns (1.06 GHz) or 0.869 ns (1.15 GHz)
      - port
      - sequencer, stream units, transform units, stores, active registers
    * - ``axil_clk``
-     - 1.886 ns
+     - twice ``core_clk``'s, 1.886 ns or 1.738 ns
      - port, ``core_clk`` divided by two outside the block
      - ``eaw_regs``: AXI4-Lite slave, shadow set, interrupt registers
    * - ``fab_clk``
      - 1.000 ns
      - port, asynchronous to the others
      - ``eaw_passthru``
+
+The block is sold in two speed grades from one layout.
+The 1.06 GHz grade is signed off by ``signoff/eaw.toml`` and the 1.15 GHz
+grade by ``signoff/eaw_1150.toml``, and the flow closes the layout to the
+faster one.
+The functional constraints take ``core_clk``'s period from the environment
+variable ``EAW_CORE_PERIOD`` in picoseconds, 869 when it is not set, and
+derive ``axil_clk``'s period and waveform and the reset bound from it.
+``fab_clk`` is 1.000 ns in both grades, and so are every port budget and
+uncertainty.
 
 Every rising edge of ``axil_clk`` coincides with a rising edge of
 ``core_clk``, so the two are timed as synchronous clocks.
@@ -68,6 +78,9 @@ A gated clock belongs to its master clock.
 
 The table entries have no hold multiplexer, because their clock runs only
 when they are written.
+
+No register is clocked early or late on purpose: the trees are built for
+zero skew, and no useful skew is applied in either grade.
 
 Resets
 ------
