@@ -74,7 +74,7 @@ in `runs/` gives each run's commit.
 | hand-off views | timing abstract agrees with flat timing | within 5.4 ps at SS, 2.7 ps at TT and 2.2 ps at FF (margin 10 ps) | signoff-1.2, handoff-1.2 |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
 | release | sign-off passes on the release | `SIGNOFF PASS`, 29 checks, record 20 of 20 | release-1.2 |
-| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone at `0a8b8d5` (release 1.2's RTL) passed in 7.1 minutes (flow branch 426 s) beside run layout-1.2's clock tree and global route, and the CI service took 7.5 minutes at `05fefb5`, neither with a record of its own; the second early run of main's head is not yet timed | beside layout-1.2 |
+| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `f1a52c6`, with both grades' early runs: `ci: 4 passed, 0 failed` in 8.5 minutes (flow branch 508 s) beside run grade-2's global route | grade-2 |
 
 ## Tools
 
@@ -102,7 +102,7 @@ does not apply.
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); the repair makes threshold swaps (LVT to SLVT for setup, to RVT for hold), which keep every wire, and moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock (`ECO_CLOCK_MOVES=0` leaves the moves out); `ECO_HOLD=1` adds hold buffers; the moved and added nets are routed while every other net holds its wire as fixed special shapes, and a check in a session of its own (`flow/eco/check.tcl`) reads the router's checker round each routed net and has the route tried again with any net that a marker pairs with a routed one |
 | `make early` | `signoff run --early` on the placed database for both grades, `signoff/eaw.toml` into `build/early` and `signoff/eaw_1150.toml` into `build/early_1150`; CI's early run judges both as well |
-| `make views` | hand-off views of the final database under `build/views` (see the integration notes) |
+| `make views` | hand-off views of the final database, the 1.15 GHz grade's under `build/views` and, with `EAW_CORE_PERIOD=943 make views VIEWS_OUT=build/views_1060`, the 1.06 GHz grade's (`make signoff` writes both; see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run of both configurations on the one final database (`signoff/eaw.toml` into `build/signoff`, `signoff/eaw_1150.toml` into `build/signoff_1150`; `SIGNOFF_ARGS=--record` keeps their figures), the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check), and the hand-off views with their boundary check |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
 | `python3 scripts/store_tables.py` | regenerates the store slot tables |
@@ -116,7 +116,7 @@ does not apply.
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | generated test cases and their generator |
 | `tests/unit/` | unit benches of the leaf modules and units |
-| `tests/diff/` | differential comparison with release 1.1's RTL at the ports, run by hand |
+| `tests/diff/` | differential comparison with release 1.2's RTL at the ports, run by hand |
 | `tests/xprop/` | four-state check of a netlist in Icarus Verilog |
 | `tests/scan/` | scan shift check of a placed or routed netlist in Icarus Verilog |
 | `tests/eco/` | check that the ECO swaps a cell only to a twin with the same routing shapes |
