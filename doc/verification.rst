@@ -353,7 +353,7 @@ Differential comparison
 -----------------------
 
 A change of the RTL that must keep the function is compared at the ports
-with release 1.1's RTL (commit ``838eab8``) by ``tests/diff``, a
+with release 1.2's RTL (commit ``bbf3995``) by ``tests/diff``, a
 Verilator build of both designs under one top whose C++ bench feeds them the
 same random stimulus and compares every output port at every clock edge.
 The stimulus covers every legal stripe width, stripes of 6,144 and 8,192
@@ -366,6 +366,9 @@ It runs by hand, outside CI, in about five minutes at four threads
 bit in a copy of the RTL and passes only if the comparison finds the
 difference, which it does in the 8,192-row stripe
 (``MISMATCH cycle 3747 (3533.9 ns) m_axis_tdata``).
+Release 1.2's RTL was itself compared with release 1.1's in run area-rtl,
+and it has been the reference since run lift-step-1150, in which the
+planted difference was found against it at the same cycle.
 
 Open items
 ----------
