@@ -20,12 +20,15 @@ Views
 Every corner is written in an openroad session of its own with that
 corner's Liberty alone, since with several corners loaded a fast view took
 the slow corner's clock-to-output.
-The views take their clock periods from the mode's constraints.
-Release 1.2's commit gives ``core_clk`` 0.943 ns, while the constraints of
-later commits default to the 0.869 ns of a 1.15 GHz grade that is not
-signed off, so there the views of the 1.06 GHz grade must be built with
-``EAW_CORE_PERIOD=943`` in the environment (``EAW_CORE_PERIOD=943 make
-views``).
+The views take their clock periods from the mode's constraints, which
+default to the 1.15 GHz grade (``core_clk`` 0.869 ns).
+``make signoff`` writes that grade's views into ``build/views`` and the
+1.06 GHz grade's, with ``EAW_CORE_PERIOD=943`` in the environment, into
+``build/views_1060``, and runs the boundary check on each.
+The two sets differ only in the clock periods of their constraints; the
+layout, netlists, parasitics and the abstract's arcs are those of the one
+final database.
+Release 1.2's commit has the 1.06 GHz grade alone.
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +122,31 @@ Clocks
    :header-rows: 1
 
    * - port
-     - period
+     - period, 1.06 GHz grade
+     - period, 1.15 GHz grade
      - relation
      - the top delivers
    * - ``core_clk``
      - 0.943 ns
+     - 0.869 ns
      - reference
      - the core clock
    * - ``axil_clk``
      - 1.886 ns
+     - 1.738 ns
      - ``core_clk`` divided by two, timed as synchronous
      - the divided clock, with its rising edges aligned to ``core_clk``'s
        at the block's two clock pins
    * - ``fab_clk``
      - 1.000 ns
+     - 1.000 ns
      - asynchronous to both
      - the fabric clock, at any phase
+
+Both grades come from the one layout: the 1.15 GHz grade is signed off by
+``signoff/eaw_1150.toml`` and the 1.06 GHz grade by ``signoff/eaw.toml``
+on the same final database, and a top that runs the block at 1.06 GHz uses
+the ``build/views_1060`` constraints.
 
 The register file and the core exchange signals on every ``axil_clk`` edge
 with one ``core_clk`` period for each path.
@@ -223,6 +235,7 @@ Port budgets
 Budgets count from the mean clock arrival at the block's port registers,
 minimum delays are 0, and every input is driven by a
 ``BUFx4_ASAP7_75t_L``.
+They are the same in both speed grades.
 Every port is registered at the boundary, and ``m_axis_tready`` goes to a
 skid buffer, so no path runs from an input port to an output port other
 than from the reset pins.
@@ -253,7 +266,8 @@ than from the reset pins.
    * - ``func``
      - ``core_rst_n``, ``axil_rst_n``
      - none
-     - 1.886 ns from the pin to every endpoint, no hold check
+     - one ``axil_clk`` period from the pin to every endpoint (1.886 ns,
+       or 1.738 ns in the 1.15 GHz grade), no hold check
      -
    * - ``func``
      - ``scan_in``
