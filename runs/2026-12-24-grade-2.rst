@@ -77,3 +77,24 @@ both grades' early runs on the one placed database::
 
 It took 8 minutes 28 seconds. The lock check was not applicable in that
 clone, which has no locked copy beside it; CI's own run has one.
+
+Detailed route
+--------------
+
+The router started from the global-routed database at its pinned 10
+threads, with its database written after each pass, and ended its own
+passes with no violation: 30,134 after the initial route, then 3,879,
+2,354, 67, 10, 9 and 0 (release 1.2, run layout-1.2: 28,999, 3,561, 2,362,
+68, 3, 3 and 0). The initial route and the passes took 27, 40, 27, 14, 3,
+1 and 7 minutes. No antenna violation remained::
+
+   [INFO DRT-0267] cpu time = 17:48:00, elapsed time = 01:58:40, memory = 36521.17 (MB), peak = 41593.11 (MB)
+   Elapsed time: 2:04:31[h:]min:sec. CPU time: user 65959.30 sys 1153.35 (898%). Peak memory: 42591340KB.
+   Total wire length = 683363 um.
+   Total number of vias = 1105399.
+
+The router counted a peak of 41.6 GB, the process's resident peak was
+42.6 GB (40.6 GiB), and the machine's used memory, sampled each minute,
+peaked at 42.3 GB with the swap file unused. The router's own passes took
+1 hour 59 minutes, 17 minutes more than release 1.2's, most of it in the
+first optimization pass (40 against 33 minutes).

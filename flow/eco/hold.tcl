@@ -155,8 +155,11 @@ proc hold_by_threshold {margin} {
         if {$twin eq "NULL"} {
           continue
         }
+        # A pin with no setup check in func, such as a scan_in buffer, which
+        # only shift times at 100 MHz, may be slowed too: in run grade-2 the
+        # first SI pin of a chain missed hold at FF by 0.9 ps behind one.
         set setup [get_property $pin slack_max]
-        if {$setup eq "INF" || $setup < $guard} {
+        if {$setup ne "INF" && $setup < $guard} {
           continue
         }
         # A register also keeps its own setup check's slack.
@@ -172,8 +175,9 @@ proc hold_by_threshold {margin} {
         if {$tight} {
           continue
         }
-        puts [format "eco: %s %s to %s for hold (setup %.1f ps through it)" \
-                [$inst getName] [[$inst getMaster] getName] [$twin getName] $setup]
+        puts [format "eco: %s %s to %s for hold (setup %s ps through it)" \
+                [$inst getName] [[$inst getMaster] getName] [$twin getName] \
+                [expr {$setup eq "INF" ? "unchecked" : [format %.1f $setup]}]]
         replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
         incr changed
         incr swaps
