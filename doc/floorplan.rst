@@ -549,6 +549,19 @@ In release 1.2 the ECO moved one pin, ``u_regs.thr_q[0][4]``, from a leaf
 with ``net10043`` and ``_016864_`` routed again; the worst clock pin saw
 31.3 ps at TT (run ``signoff-1.2``).
 
+The tree builder closes a leaf when its buffer's load is used up, not on
+distance, so a leaf can end with a register on the far side of a gap (run
+``cts-leaves``: a 20 um clustering diameter left registers off every leaf
+instead, up to 80 um from a branch buffer).
+Since release 1.3 the clock tree step itself therefore moves each register
+clock pin more than 30 um from its leaf buffer to the nearest leaf of the
+same clock at most half as far, right after the tree is built and before
+any repair or route.
+In run ``grade-2`` it moved 9 pins, the farthest from 64.3 um to 10.4 um,
+and left none over 50 um (worst 48.9 um, ``u_l1i.clear_q``, which has no
+leaf of its clock within half that), so the ECO moved no clock pin.
+The ECO's move stays as a check of the same rule on the routed database.
+
 Scan
 ----
 
