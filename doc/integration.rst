@@ -62,8 +62,8 @@ Release 1.2's commit has the 1.06 GHz grade alone.
      - ``scripts/views/corner.tcl``
 
 The netlists use the kit's cells in three threshold flavors: LVT, SLVT
-where a path needed the speed, and RVT in 54 cells that the ECO slowed for
-hold (run signoff-1.2), so the top reads the Liberty files of all three.
+where a path needed the speed, and RVT in 30 cells that the ECO slowed for
+hold (release 1.3, run signoff-1.3), so the top reads the Liberty files of all three.
 An unrouted database gives placement estimates in place of extracted
 parasitics, and views made from it serve only to try the scripts.
 The views are not committed.
@@ -160,9 +160,10 @@ No signal crosses between ``fab_clk`` and the other clocks.
 
 The block's insertion delay, from each clock pin to the register that its
 port budgets count from, is folded into the hand-off constraints.
-On release 1.2's final database it is as below (early and late, mode
-``func``, wires extracted by OpenRCX, run handoff-1.2; the views of run
-signoff-1.2 give the same values).
+On release 1.3's final database it is as below (early and late, mode
+``func``, wires extracted by OpenRCX, the views of run signoff-1.3).
+It is a property of the layout, so both grades' views carry the same
+values.
 
 .. list-table::
    :header-rows: 1
@@ -172,22 +173,25 @@ signoff-1.2 give the same values).
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 316.7, 367.0
-     - 256.9, 298.3
-     - 227.1, 263.1
+     - 328.0, 379.3
+     - 267.6, 308.8
+     - 237.6, 272.7
    * - ``axil_clk``
-     - 272.9, 316.9
-     - 209.0, 241.5
-     - 175.0, 202.1
+     - 286.5, 329.4
+     - 217.8, 251.2
+     - 182.1, 208.3
    * - ``fab_clk``
-     - 92.4, 108.4
-     - 77.2, 90.3
-     - 69.7, 81.3
+     - 90.8, 106.3
+     - 75.8, 88.4
+     - 68.1, 79.3
 
-A top balanced to release 1.1 must be balanced again.
-Release 1.1's ``core_clk`` arrived 10 to 15 ps later and its ``axil_clk``
-17 to 28 ps later than release 1.2's, while ``fab_clk`` is within 0.4 ps
-(measured the same way on the database of run signoff-closure-2).
+A top balanced to release 1.2 must be balanced again.
+Release 1.2's ``core_clk`` arrived 10 to 12 ps earlier and its ``axil_clk``
+6 to 14 ps earlier than release 1.3's, and its ``fab_clk`` 1.4 to 2.1 ps
+later
+(release 1.2's values: ``core_clk`` 316.7, 367.0 at SS, 256.9, 298.3 at
+TT, 227.1, 263.1 at FF; ``axil_clk`` 272.9, 316.9, 209.0, 241.5, 175.0,
+202.1; ``fab_clk`` 92.4, 108.4, 77.2, 90.3, 69.7, 81.3; run handoff-1.2).
 
 The abstract also gives the spread of the insertion over every register of
 a clock as the clock pin's ``min_clock_tree_path`` and
@@ -304,7 +308,8 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are block pins on M9, vertical straps 1.6 um wide from
-y 2.151 to 166.869 um (release 1.2's final database, run signoff-1.2).
+y 2.151 to 166.869 um (release 1.2's final database, run signoff-1.2;
+release 1.3 keeps release 1.2's grid, which its floorplan check holds).
 ``VSS`` has 13 straps, one every 21.6 um from x 6.16 um to 265.36 um (strap
 centers), and ``VDD`` 12, each 3.2 um east of a ``VSS`` strap, from 9.36 um
 to 246.96 um.
@@ -312,15 +317,33 @@ The M8 straps below them run east to west at the same width and pitch.
 The top joins its grid or its bumps to the M9 straps.
 The block's signals stop at M7, so M8 and M9 carry supply alone.
 
-The block's own static drop is 1.17% on ``VDD`` (8.21 mV) and 1.05% on
-``VSS`` (7.36 mV) at 82.03 mW of workload power at the typical corner
-(0.70 V), with every macro clocked and each rail held at its M9 pins, as
-sign-off measured it on the final database of release 1.2 (run
-signoff-1.2); release 1.1 read 1.62% and 1.40% at 89.34 mW (run
-signoff-eco-check).
-Drops of the levels add, so the top's grid and bumps may drop at most 1.83%
-(12.8 mV) on ``VDD`` and 1.95% (13.6 mV) on ``VSS`` up to the block's M9
-pins to keep the 3% per rail.
+The block's own static drop, at the typical corner (0.70 V) with every
+macro clocked and each rail held at its M9 pins, as sign-off measured it on
+release 1.3's final database (run signoff-1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - workload power
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - share left to the top (``VDD``, ``VSS``)
+   * - 1.15 GHz
+     - 88.68 mW
+     - 1.35% (9.42 mV)
+     - 1.23% (8.62 mV)
+     - 1.65% (11.6 mV), 1.77% (12.4 mV)
+   * - 1.06 GHz
+     - 81.98 mW
+     - 1.24% (8.68 mV)
+     - 1.14% (7.95 mV)
+     - 1.76% (12.3 mV), 1.86% (13.0 mV)
+
+Drops of the levels add, so the top's grid and bumps may drop at most the
+share in the last column up to the block's M9 pins to keep the 3% per
+rail; a top that runs the block at 1.15 GHz must hold the first row.
+Release 1.2 read 1.17% and 1.05% at 82.03 mW (run signoff-1.2).
 
 Timing abstract
 ---------------
@@ -370,9 +393,12 @@ The two sides must agree within 10 ps.
 Agreement with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On release 1.2's final database (run handoff-1.2, wires extracted by
-OpenRCX) the check passes at every corner, with the figures of run
-signoff-1.2's own views.
+On release 1.3's final database (run signoff-1.3) the check passes at
+every corner for both grades' views, within 6.4 ps at SS, 4.3 ps at TT and
+2.9 ps at FF.
+The table below gives the per-group figures of release 1.2's final
+database (run handoff-1.2, wires extracted by OpenRCX), which were not
+redrawn for release 1.3.
 A positive difference means that the abstract reads the slack better than
 flat timing.
 
@@ -438,7 +464,8 @@ The following figures rest on it and are estimates:
   path into or out of a macro, hold into the macros included;
 - the macros' share of the workload power (1.345 pJ on each clock edge,
   2.85 mW at 1.06 GHz, and 0.13 mW of leakage each; 27.30 mW for the nine
-  in run signoff-1.2) and so the 82.03 mW and the static drop above.
+  at 1.06 GHz and 29.52 mW at 1.15 GHz in run signoff-1.3) and so the
+  workload power and the static drop above.
 
 No port path passes through a macro, so the abstract's arcs do not depend
 on the macro view.

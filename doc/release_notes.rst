@@ -17,12 +17,19 @@ Every figure below names the run that made it, and the run table in
      - whole sign-off run
      - release run
      - state
+   * - 1.3
+     - ``3d00f95``
+     - run grade-2's route with the ECO of run signoff-1.3
+     - signoff-1.3: ``SIGNOFF PASS``, 28 checks passed under each of
+       ``signoff/eaw_1150.toml`` and ``signoff/eaw.toml``
+     - release-1.3, both configurations
+     - signed off at 1.15 and 1.06 GHz, current
    * - 1.2
      - ``3908353``, ``v1.2``
      - run layout-1.2's route with the ECO of run signoff-1.2
      - signoff-1.2: ``SIGNOFF PASS``, 28 checks passed
      - release-1.2: ``SIGNOFF PASS``, 29 checks passed, record 20 of 20
-     - signed off, current
+     - signed off, replaced by release 1.3
    * - 1.1
      - ``05fefb5``, ``v1.1``
      - run eco-check (run rebuild's route with its ECO)
@@ -36,10 +43,78 @@ Every figure below names the run that made it, and the run table in
      - not run to its end
      - not signed off
 
+Release 1.3
+-----------
+
+Release 1.3 is a speed grade of release 1.2: the same RTL (``bbf3995``),
+function, ports, latency and footprint (die, pins, macro origins, fences
+and power grid, which the floorplan check holds to release 1.2's), with
+one layout closed at 1.15 GHz (``core_clk`` 0.869 ns, ``axil_clk``
+1.738 ns) and signed off under both grades.
+The constraints take ``core_clk``'s period from ``EAW_CORE_PERIOD``
+(869 ps unless set), synthesis gets ABC's 869 ps target, and the ECO
+judges the faster grade.
+Closure needed no RTL change: the first placement at the grade read
+-21.5 ps at SS, all in the lifting steps' last stage, and the flow's
+repair met it by threshold swaps (run grade-1); a lifting step with one
+adder in that stage met the same paths with 160 ps to spare but would
+have added about 1,090 um\ :sup:`2` to the fixed outline, so it was not
+kept (run lift-step-1150).
+Three flow changes came with the grade: the timing reports read their
+extraction into the timer, which removed the 130 ps gap recorded between
+the flow's and sign-off's timing (run correlation); the clock tree step
+moves a register clock pin more than 30 um from its leaf to a nearer leaf
+of its clock, so the ECO moved none (runs cts-leaves, grade-2); and the
+ECO's hold swaps may slow a cell through which ``func`` has no setup
+check, such as a scan input buffer (run signoff-1.3).
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7`` at ``6d945af``
+built the ECO (31 threshold swaps, no clock-pin move, no cell added), the
+final stages and both sign-off runs in 47 minutes and ended ``SIGNOFF
+PASS`` under both configurations (run signoff-1.3); its figures were
+committed at ``3d00f95`` as ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 at 1.15 GHz
+     - release 1.3 at 1.06 GHz
+     - release 1.2
+   * - setup WNS at SS, TT, FF (``func``)
+     - +17.2, +154.0, +221.5 ps
+     - +91.2, +228.0, +295.5 ps
+     - +12.8, +218.0, +294.2 ps
+   * - hold WNS at SS, TT, FF (``func``; ``shift``)
+     - +23.8, +14.7, +5.0 ps; +22.7, +11.5, +2.0 ps
+     - the same
+     - +23.0, +13.4, +3.7 ps; +9.6, +6.2, +3.7 ps
+   * - cells, final; standard-cell area
+     - 112,857; 17,090 um\ :sup:`2`
+     - the same
+     - 112,111; 17,032 um\ :sup:`2`
+   * - SLVT share
+     - 3.44% (30 RVT)
+     - the same
+     - 3.0% (54 RVT)
+   * - workload power at TT
+     - 88.68 mW
+     - 81.98 mW
+     - 82.03 mW
+   * - static IR drop, ``VDD``, ``VSS``
+     - 1.35%, 1.23%
+     - 1.24%, 1.14%
+     - 1.17%, 1.05%
+   * - detailed route at 10 threads
+     - 1 h 59 min, peak 41.6 GB (run grade-2)
+     - the same
+     - 1 h 42 min, 40.3 GB
+
 Release 1.2
 -----------
 
-Release 1.2 keeps release 1.1's function, ports, latency and targets, with
+Release 1.2 was the signed-off design until release 1.3.
+It keeps release 1.1's function, ports, latency and targets, with
 16.6% less standard-cell area after synthesis, on an outline of its own.
 Its final database is run layout-1.2's route (0 router violations after
 pass 7) with the ECO's 54 threshold swaps to RVT and one clock-pin move.

@@ -10,25 +10,25 @@ The block is flat on ASAP7 with nine `fakeram_256x64` line stores, and it
 also carries the capture front end's 288-bit write path to the memory fabric
 through two `fab_clk` register stages each way.
 
-![routed layout](runs/img/signoff-1.2-final.png)
+![routed layout](runs/img/signoff-1.3-final.png)
 
-*The final database of release 1.2 (run signoff-1.2: run layout-1.2's
-route with the ECO's 54 threshold swaps and one clock-pin move): standard
-cells, the nine macros, the supply straps and the signal wires. Fill cells
-are not drawn.*
+*The final database of release 1.3 (run signoff-1.3: run grade-2's route
+with the ECO's 31 threshold swaps): standard cells, the nine macros, the
+supply straps and the signal wires. Fill cells are not drawn.*
 
 ## Status
 
-Release 1.2, commit `3908353` (tag `v1.2`), is the signed-off release.
-Its whole sign-off run, `make signoff SIGNOFF_ARGS=--record` on run
-layout-1.2's route, ended `SIGNOFF PASS` with 28 checks passed (run
-signoff-1.2), and its release run, `signoff run signoff/eaw.toml
---release`, ended `SIGNOFF PASS` with 29 (run release-1.2).
-Main's head adds the configuration of a 1.15 GHz speed grade
-(`signoff/eaw_1150.toml`).
-The constraints' periods are now variables that default to that grade's
-0.869 ns, and `signoff/eaw.toml` sets 0.943 ns.
-The 1.15 GHz grade is work in progress and is not signed off.
+Release 1.3, commit `3d00f95`, is the signed-off release: one layout signed
+off at 1.06 GHz (`signoff/eaw.toml`) and at 1.15 GHz
+(`signoff/eaw_1150.toml`) on release 1.2's footprint (die, pins, macros,
+fences and power grid unchanged) and release 1.2's RTL.
+Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7` on run
+grade-2's route, ended `SIGNOFF PASS` with 28 checks passed under each
+configuration (run signoff-1.3); its release runs are in run release-1.3.
+Release 1.2 (`3908353`, run signoff-1.2) stays buildable from its own
+commit.
+The constraints take `core_clk`'s period from `EAW_CORE_PERIOD`, 869 ps
+unless it is set, and `signoff/eaw.toml` sets 943.
 
 These items stay open in `tb/pending`, and no check fails on them:
 
@@ -37,60 +37,60 @@ These items stay open in `tb/pending`, and no check fails on them:
 - `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15).
 - `mutant_active_table_bit`: mutant 14 survives the locked testbench and is caught only by the differential comparison.
 
-The release history, with release 1.2's figures beside release 1.1's, is in
-the Cusk-EAW release notes, and the classes of miss met in closure, with
-their causes and fixes, are in Cusk-EAW closure.
+The release history is in the Cusk-EAW release notes, and the classes of
+miss met in closure, with their causes and fixes, are in Cusk-EAW closure.
 
 ## Targets
 
-Each figure is release 1.2's and names the run that made it; the run table
-in `runs/` gives each run's commit.
+Each figure names the run that made it; the run table in `runs/` gives
+each run's commit. Release 1.3's figures come from one final database,
+judged under both grades (run signoff-1.3 unless named).
 
-| target | requirement | release 1.2 | run |
-|---|---|---|---|
-| core clock | 1.06 GHz at SS, 0.63 V, 100 C | setup met in `func` and `shift` at SS, TT and FF, TNS 0: WNS +12.8 ps at SS (core reset synchronizer to the level-2/3 store's tick-gate enable), +218.0 ps at TT, +294.2 ps at FF | signoff-1.2 |
-| AXI4-Lite and fabric clocks | 530 MHz, divided from core and synchronous; 1.0 GHz, asynchronous | signed off at 1.886 ns and 1.000 ns, met within the setup figures above, which are the worst over the three clocks | signoff-1.2 |
-| hold | met at SS and FF | `func`: +23.0 ps at SS, +13.4 ps at TT, +3.7 ps at FF; `shift`: +9.6, +6.2 and +3.7 ps | signoff-1.2 |
-| uncertainty and port budgets | setup 30 ps (core, fabric) and 60 ps (AXI4-Lite), hold 10 ps; pixel streams 380 ps, AXI4-Lite 1.0 ns, pass-through 500 ps | sign-off's constraint checks pass (periods, uncertainty, port delays, drivers and loads), no endpoint unconstrained; worst output setup +152.8 ps at SS (`m_axis_tvalid`) | signoff-1.2 |
-| scan | shift at 100 MHz, full scan | `SCAN PASS`: 16 chains, 20,179 flops, on the final netlist; `shift` setup +6,455.8 ps at SS | signoff-1.2 |
-| SLVT share | at most 25% of cells | 3.0% of 112,111 cells (and 54 RVT cells from the ECO) | signoff-1.2 |
-| outline | about 1.6:1, long side east-west, 54%, fixed at RTL freeze | core 263.52 x 164.70 um (1.600), die 267.84 x 169.02 um (45,270 um2), fixed at `80bda50`; 53.8% (17,032 um2 of cells, 6,320 um2 of macros, 43,402 um2 of core) | signoff-1.2 |
-| pins | pixel in and AXI4-Lite west, pixel out east, pass-through centered south and north | the floorplan check passes on the final database | signoff-1.2 |
-| layers | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, no net above M7; supply mesh on M8 and M9 | signoff-1.2 |
-| static IR drop | 3% per rail | 1.17% on VDD (8.21 mV), 1.05% on VSS (7.36 mV), at 82.03 mW of workload power at TT | signoff-1.2 |
-| frame time, 50 MP | under 55 ms | 53.11 ms (`bench_frame_us` 53,110.9) | signoff-1.2 |
-| latency | `7 * line_period + C`, `C` at most 200 | 3,784 cycles at a 512-sample line (`7 * 512 + 200`) | signoff-1.2 |
-| vertical lifting step | at most 13 cycles from store read to write-back | the RTL's 13-tick assertion holds in all 12 testbench runs | signoff-1.2 |
-| cells | about 48,000 (the locked limits plan 96,000, bar 144,000) | 104,044 synthesized (104,035 standard cells as sign-off counts them, 99,140 without buffers and ties), 112,111 on the final database | area-rtl, signoff-1.2 |
-| routing | no overflow, DRC clean | global route without overflow (20.79% of the tracks); detailed route to its own end, 0 violations, shorts and opens; 681,995 um of wire | layout-1.2, signoff-1.2 |
-| DRC, LVS | no class of error beyond a stock block's | DRC: 0 markers in judged rules on 92 of 459 windows; LVS: 0 shorts, 0 of 111,790 nets open, every port labelled, every n-well tapped | signoff-1.2 |
-| clock tree | sign-off's clock limits | port skew `core_clk` 18.0 ps of 47.15 at SS; register clock pins at most 31.3 ps of slew at TT (limit 60) | signoff-1.2 |
-| electrical | no slew or capacitance miss, a buffer at every port | no pin over its limit, worst slew 280.9 ps of 320 at SS, every port buffered | signoff-1.2 |
-| testbench | all runs pass on RTL and netlists | 12 of 12 on RTL, 24 of 24 on the synthesized and final netlists | signoff-1.2 |
-| equivalence | final netlist equal to the synthesized netlist and the RTL | equiv passes; rtl: 20,709 of 20,715 next states proved, 6 on 64 random runs of 20,000 cycles | signoff-1.2 |
-| mutants | at least 85% of all, 70% of control | 28 of 30 and 19 of 20 caught (survivors 14, 29 and 104) | signoff-1.2 |
-| RTL coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | signoff-1.2 |
-| no control output unknown after reset | four-state simulation | `XPROP PASS` on the final netlist | signoff-1.2 |
-| hand-off views | timing abstract agrees with flat timing | within 5.4 ps at SS, 2.7 ps at TT and 2.2 ps at FF (margin 10 ps) | signoff-1.2, handoff-1.2 |
-| 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference | withdrawn-macro |
-| release | sign-off passes on the release | `SIGNOFF PASS`, 29 checks, record 20 of 20 | release-1.2 |
-| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `f1a52c6`, with both grades' early runs: `ci: 4 passed, 0 failed` in 8.5 minutes (flow branch 508 s) beside run grade-2's global route | grade-2 |
+| target | requirement | release 1.3 at 1.15 GHz | release 1.3 at 1.06 GHz | release 1.2 (signoff-1.2) |
+|---|---|---|---|---|
+| core clock | 1.06 GHz at SS, 0.63 V, 100 C (and the 1.15 GHz grade's 0.869 ns) | setup WNS +17.2 ps at SS, +154.0 at TT, +221.5 at FF; TNS 0 | +91.2, +228.0, +295.5 ps; TNS 0 | +12.8, +218.0, +294.2 ps |
+| AXI4-Lite, fabric clocks | divided by two, synchronous; 1.0 GHz asynchronous | 1.738 ns and 1.000 ns, within the figures above | 1.886 ns and 1.000 ns | 1.886 ns and 1.000 ns |
+| hold | met at SS and FF | `func` +23.8, +14.7, +5.0 ps at SS, TT, FF; `shift` +22.7, +11.5, +2.0 ps | the same | `func` +23.0, +13.4, +3.7; `shift` +9.6, +6.2, +3.7 ps |
+| uncertainty and port budgets | setup 30 ps (core, fabric) and 60 ps (AXI4-Lite), hold 10 ps; pixel 380 ps, AXI4-Lite 1.0 ns, pass-through 500 ps | sign-off's constraint checks pass, no endpoint unconstrained; `core_clk` port skew 23.3 ps | the same | port skew 26.3 ps |
+| scan | shift at 100 MHz, full scan | `SCAN PASS`, 16 chains; `shift` setup +6,475.7 ps at SS | the same | `SCAN PASS`; +6,455.8 ps |
+| SLVT share | at most 25% of cells | 3.44% of 112,857 cells (30 RVT from the ECO) | the same | 3.0% of 112,111 (54 RVT) |
+| cells, cell area | about 48,000 (the locked limits plan 96,000) | 104,044 synthesized (run grade-1), 112,857 final; 17,090 um2 of standard cells | the same | 104,044; 112,111; 17,032 um2 |
+| outline, utilization | about 1.6:1, long side east-west, 54% | release 1.2's die 267.84 x 169.02 um (45,270 um2), macros and fences held (floorplan check); 53.9% of the core (17,090 + 6,320 um2 of 43,402) | the same | 53.8% |
+| pins, layers | pixel in and AXI4-Lite west, out east, pass-through centered; signals M1 to M7, power M8 and M9 | the floorplan check passes; no signal above M7 | the same | the same |
+| workload power at TT | (for the drop) | 88.68 mW: clock 25.77, registers 19.42, combinational 13.97, macros 29.52, leakage 1.61 | 81.98 mW: 23.84, 17.96, 12.88, 27.30, 1.61 | 82.03 mW: 24.10, 18.00, 12.63, 27.30, 1.61 |
+| static IR drop | 3% per rail | 1.35% on VDD (9.42 mV), 1.23% on VSS | 1.24%, 1.14% | 1.17%, 1.05% |
+| frame time, 50 MP | under 55 ms (1.15 GHz grade: under 50 ms) | 48.92 ms (`frame_us_1150`) | 53.11 ms (`bench_frame_us`) | 53.11 ms |
+| latency | `7 * line_period + C`, `C` at most 200 | 3,784 cycles (`7 * 512 + 200`) | the same | the same |
+| routing | no overflow, DRC clean | global route without overflow (20.81%, run grade-2); 0 router violations after pass 7, 0 shorts and opens, 682,984 um | the same | 20.79%; 0; 681,995 um |
+| DRC, LVS | no class of error beyond a stock block's | 0 markers in judged rules on 92 of 459 windows; LVS clean | the same | the same |
+| clock tree | sign-off's clock limits | register clock pins at most 30.8 ps of slew at TT (limit 60); no pin over 50 um from its leaf, so the ECO moved none (run grade-2) | the same | 31.3 ps, one pin moved by the ECO |
+| testbench, equivalence | all runs pass; netlists equal | 12 of 12 on RTL, 24 of 24 on the netlists; equiv and rtl pass | the same | the same |
+| mutants, coverage | 85% and 70% caught; 90% of lines and branches | 28 of 30 and 19 of 20 (survivors 14, 29, 104); 99.7% lines, 98.6% branches | the same | the same |
+| four-state check | no control output unknown after reset | `XPROP PASS` | the same | the same |
+| hand-off views | abstract agrees with flat timing | within 6.4, 4.3 and 2.9 ps at SS, TT and FF (margin 10) | the same, on the 1.06 GHz views | 5.4, 2.7, 2.2 ps |
+| flow against sign-off | the flow closes to sign-off's figures | the flow's extraction equals sign-off's at every endpoint (run correlation); its global-route estimate reads setup 12 to 37 ps pessimistic | | 130 ps apart before the fix |
+| detailed route | | 1 h 59 min at 10 threads, peak 41.6 GB as the router counts it, 42.6 GB resident, no swap (run grade-2) | | 1 h 42 min, 40.3 GB (layout-1.2) |
+| 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference (run withdrawn-macro) | | |
+| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `f1a52c6`, both grades' early runs: `ci: 4 passed, 0 failed` in 8.5 minutes (flow branch 508 s) beside a global route (run grade-2) | | |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
-Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` is a sign-off.
-Detailed routing of release 1.2 peaks at 40.3 GB as the router counts it
-with its pinned 10 threads, 41.3 GB resident (run layout-1.2).
+Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` (1.06 GHz) and
+`signoff run signoff/eaw_1150.toml` (1.15 GHz) is a sign-off.
+Detailed routing of release 1.3 peaks at 41.6 GB as the router counts it
+with its pinned 10 threads, 42.6 GB resident, and the machine's used memory
+at 42.3 GB, with no swap used (run grade-2).
 `make signoff` therefore needs a machine of 48 GB; a swap file of 8 GB is
 advised as a margin, since the router's memory grows with the share of a
 pass done.
-From a clean checkout, run layout-1.2 reached the routed database in
-2 hours 13 minutes on 15 cores, and the ECO, the final stages and the
-sign-off run with the views beside it took 39 minutes more in one call of
-make (run signoff-1.2).
+The stages of release 1.3 took 13 minutes to placement, 8 for the tree,
+18 for global route and 2 hours 5 minutes for the detailed route, all at
+8 threads but the route (runs grade-1 and grade-2), and the ECO, the final
+stages and both sign-off runs with the views beside them 47 minutes in one
+call of make (run signoff-1.3).
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
