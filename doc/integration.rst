@@ -25,9 +25,10 @@ default to the 1.15 GHz grade (``core_clk`` 0.869 ns).
 ``make signoff`` writes that grade's views into ``build/views`` and the
 1.06 GHz grade's, with ``EAW_CORE_PERIOD=943`` in the environment, into
 ``build/views_1060``, and runs the boundary check on each.
-The two sets differ only in the clock periods of their constraints; the
-layout, netlists, parasitics and the abstract's arcs are those of the one
-final database.
+The two sets differ in the clock periods of their constraints; the
+layout, netlists and parasitics are those of the one final database, and
+the two grades' abstracts agree within 0.001 ps on every value (run
+signoff-1.3).
 Release 1.2's commit has the 1.06 GHz grade alone.
 
 .. list-table::
