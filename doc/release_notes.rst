@@ -22,7 +22,7 @@ Every figure below names the run that made it, and the run table in
      - run grade-2's route with the ECO of run signoff-1.3
      - signoff-1.3: ``SIGNOFF PASS``, 28 checks passed under each of
        ``signoff/eaw_1150.toml`` and ``signoff/eaw.toml``
-     - release-1.3, both configurations
+     - release-1.3: ``SIGNOFF PASS`` under both, 29 checks passed each, record 21 of 21 and 20 of 20
      - signed off at 1.15 and 1.06 GHz, current
    * - 1.2
      - ``3908353``, ``v1.2``
@@ -73,6 +73,10 @@ built the ECO (31 threshold swaps, no clock-pin move, no cell added), the
 final stages and both sign-off runs in 47 minutes and ended ``SIGNOFF
 PASS`` under both configurations (run signoff-1.3); its figures were
 committed at ``3d00f95`` as ``runs/signoff.csv``.
+``signoff run --release`` under both configurations on the same database at
+``3d00f95`` ended ``SIGNOFF PASS`` with 29 checks passed each, the record
+check among them (run release-1.3, 7 threads each, side by side, 38
+minutes).
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,9 @@ off at 1.06 GHz (`signoff/eaw.toml`) and at 1.15 GHz
 fences and power grid unchanged) and release 1.2's RTL.
 Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7` on run
 grade-2's route, ended `SIGNOFF PASS` with 28 checks passed under each
-configuration (run signoff-1.3); its release runs are in run release-1.3.
+configuration (run signoff-1.3), and `signoff run --release` under each
+ended `SIGNOFF PASS` with 29 checks, the record check among them (run
+release-1.3).
 Release 1.2 (`3908353`, run signoff-1.2) stays buildable from its own
 commit.
 The constraints take `core_clk`'s period from `EAW_CORE_PERIOD`, 869 ps
@@ -70,6 +72,7 @@ judged under both grades (run signoff-1.3 unless named).
 | hand-off views | abstract agrees with flat timing | within 6.4, 4.3 and 2.9 ps at SS, TT and FF (margin 10) | the same, on the 1.06 GHz views | 5.4, 2.7, 2.2 ps |
 | flow against sign-off | the flow closes to sign-off's figures | the flow's extraction equals sign-off's at every endpoint (run correlation); its global-route estimate reads setup 12 to 37 ps pessimistic | | 130 ps apart before the fix |
 | detailed route | | 1 h 59 min at 10 threads, peak 41.6 GB as the router counts it, 42.6 GB resident, no swap (run grade-2) | | 1 h 42 min, 40.3 GB (layout-1.2) |
+| release | sign-off passes on the release | `SIGNOFF PASS`, 29 checks, record 21 of 21 (run release-1.3) | `SIGNOFF PASS`, 29 checks, record 20 of 20 | `SIGNOFF PASS`, 29 checks (release-1.2) |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference (run withdrawn-macro) | | |
 | CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `f1a52c6`, both grades' early runs: `ci: 4 passed, 0 failed` in 8.5 minutes (flow branch 508 s) beside a global route (run grade-2) | | |
 
