@@ -225,7 +225,7 @@ clean-flow:
 # and the flow through placement with its own checks
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci model-test function
+.PHONY: ci model-test function resets
 model-test:
 	python3 model/test_model.py
 	python3 scripts/store_tables.py --check
@@ -233,15 +233,20 @@ model-test:
 function:
 	signoff run signoff/eaw.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/ci/function
 
-# The model tests, the function checks (6 threads) and the flow (8 threads)
+# resets of one domain swept across handshakes of the other, at the ports
+resets:
+	$(MAKE) --no-print-directory -C tests/resets
+
+# The model tests, the function checks (6 threads), the flow (8 threads) and
+# the reset bench (4 threads to build)
 # run side by side, each target's output shown whole when it ends.
 .PHONY: flow-ci
 flow-ci:
 	bash .ci/flow.sh
 
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=target model-test function flow-ci
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) --no-print-directory -j4 --output-sync=target model-test function flow-ci resets
+	@echo "ci: 5 passed, 0 failed"
 
 # hand-off views of the final database: GDS, LEF, netlists, and SPEF,
 # Liberty and constraints at each corner

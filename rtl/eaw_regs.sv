@@ -72,11 +72,14 @@ module eaw_regs #(
   logic [31:0] wdata_q;
   logic [3:0]  wstrb_q;
 
-  // Readies and valids are gated by the resets so that they fall with the
-  // asynchronous assertion, before any edge can complete a handshake.
-  assign s_axil_awready = aw_ready_q && !axil_rst && !core_rst;
-  assign s_axil_wready  = w_ready_q && !axil_rst && !core_rst;
-  assign s_axil_arready = ar_ready_q && !axil_rst && !core_rst;
+  // Readies and valids fall with the AXI4-Lite reset's asynchronous
+  // assertion, together with the state behind them. The core reset gates no
+  // ready: the master would see its asynchronous fall up to the output budget
+  // late and complete a handshake that the state machine had dropped. A core
+  // reset stops new transactions in IDLE, and an accepted one completes.
+  assign s_axil_awready = aw_ready_q && !axil_rst;
+  assign s_axil_wready  = w_ready_q && !axil_rst;
+  assign s_axil_arready = ar_ready_q && !axil_rst;
   assign s_axil_bvalid  = b_valid_q && !axil_rst;
   assign s_axil_rvalid  = r_valid_q && !axil_rst;
   assign s_axil_bresp   = b_resp_q;
@@ -215,7 +218,7 @@ module eaw_regs #(
         WRITE_ACCEPT: begin
           aw_ready_q <= 1'b0;
           w_ready_q  <= 1'b0;
-          state_q    <= core_rst ? IDLE : WRITE_COMMIT;
+          state_q    <= WRITE_COMMIT;
         end
         WRITE_COMMIT: begin
           b_resp_q  <= write_error ? SLVERR : OKAY;
@@ -230,7 +233,7 @@ module eaw_regs #(
         end
         READ_ACCEPT: begin
           ar_ready_q <= 1'b0;
-          state_q    <= core_rst ? IDLE : READ_DATA;
+          state_q    <= READ_DATA;
         end
         READ_DATA: begin
           r_data_q  <= read_value;
@@ -293,8 +296,16 @@ module eaw_regs #(
   assign irq = irq_q && !axil_rst;
 
   // shadow set
+  // An AXI4-Lite reset that meets a pending APPLY keeps the shadow set for
+  // one more axil_clk cycle. The core may have decided the copy on the edge
+  // that clears APPLY and loads the set on the core_clk edge after it, so the
+  // set must still be the applied one there.
+  logic shadow_clear;
+
+  assign shadow_clear = axil_rst && !apply_req_q;
+
   always_ff @(posedge axil_clk) begin
-    if (axil_rst) begin
+    if (shadow_clear) begin
       width_q  <= 10'd512;
       height_q <= 14'd64;
       for (int level = 0; level < 3; level++) begin
@@ -304,7 +315,7 @@ module eaw_regs #(
         gain_q[b] <= 10'd128;
         thr_q[b]  <= 16'd0;
       end
-    end else if (write_ok) begin
+    end else if (write_ok && !axil_rst) begin
       if (hit_width) begin
         width_q <= new_width;
       end
@@ -328,15 +339,14 @@ module eaw_regs #(
   end
 
   // Table entries sit behind one clock gate each, which removes the hold
-  // multiplexer from every bit. The gates stay open during reset for the
-  // synchronous clear.
+  // multiplexer from every bit. The gates open for the synchronous clear.
   for (genvar level = 0; level < 3; level++) begin : g_table
     for (genvar e = 0; e < WEIGHT_DEPTH; e++) begin : g_entry
       logic write_entry;
       logic entry_clk;
 
-      assign write_entry = axil_rst
-                        || (write_ok && hit_table[level] && entry == 6'(e) && wstrb_q[0]);
+      assign write_entry = shadow_clear
+                        || (write_ok && !axil_rst && hit_table[level] && entry == 6'(e) && wstrb_q[0]);
 
       eaw_clock_gate u_gate (
         .clk     (axil_clk),
@@ -348,7 +358,7 @@ module eaw_regs #(
       logic [7:0] value_q;
 
       always_ff @(posedge entry_clk) begin
-        value_q <= axil_rst ? 8'd0 : wdata_q[7:0];
+        value_q <= shadow_clear ? 8'd0 : wdata_q[7:0];
       end
 
       assign table_bits[level][8*e +: 8] = value_q;

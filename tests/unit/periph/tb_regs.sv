@@ -145,15 +145,32 @@ module tb_regs;
     stripe_done = 1'b0;
   endtask
 
-  // no handshake while either reset pin or its synchronized view is active
+  // handshakes and readies against the resets
+  // A ready that is high when core_rst_n falls may still complete its
+  // handshake at the end of that cycle, so only a handshake at a later edge
+  // in the core reset, or a ready rising at an edge in it, is a fault.
+  logic [2:0] readies_before;
+  bit         handshake;
+  bit         core_reset_before = 1'b0;
+
   always begin
     @(negedge axil_clk);
     #943;
-    if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready)) begin
-      if (!axil_rst_n || !core_rst_n || axil_rst || core_rst_axil) begin
-        errors++;
-        $display("%0t: handshake during reset", $time);
-      end
+    readies_before = {s_axil_awready, s_axil_wready, s_axil_arready};
+    handshake = (s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready);
+    if (handshake && (!axil_rst_n || axil_rst)) begin
+      errors++;
+      $display("%0t: handshake in the AXI4-Lite reset", $time);
+    end
+    if (handshake && core_rst_axil && core_reset_before) begin
+      errors++;
+      $display("%0t: transaction taken in the core reset", $time);
+    end
+    core_reset_before = core_rst_axil;
+    #2;
+    if (core_reset_before && ({s_axil_awready, s_axil_wready, s_axil_arready} & ~readies_before) != 0) begin
+      errors++;
+      $display("%0t: ready raised in the core reset", $time);
     end
   end
 
@@ -396,6 +413,8 @@ module tb_regs;
   logic [31:0] data;
   logic [1:0]  response;
   logic [31:0] value;
+  int          waited;
+  int          responses;
 
   initial begin
     reset_model();
@@ -623,16 +642,25 @@ module tb_regs;
       begin
         #300 core_rst_n = 1'b0;
         stripe_running = 1'b0;
-        #1 if (s_axil_awready || s_axil_arready || s_axil_wready) begin
+        release_after_edges(6, core_rst_n);
+      end
+
+      // read presented in the reset waits for its end
+      begin
+        #300;
+        waited = 0;
+        do begin
+          before_edge();
+          if (s_axil_arvalid && s_axil_arready && core_rst_axil) begin
+            errors++;
+            $display("%0t: read taken while the register file sees the core reset", $time);
+          end
+          if (!core_rst_axil) waited++;
+        end while (!(s_axil_arvalid && s_axil_arready));
+        if (waited > normal_edges) begin
           errors++;
-          $display("ready high in the core reset");
+          $display("%0t: read taken %0d edges after the core reset ended, otherwise %0d", $time, waited, normal_edges);
         end
-        repeat (6) @(posedge axil_clk);
-        if (s_axil_arready || !s_axil_arvalid) begin
-          errors++;
-          $display("read accepted in the core reset");
-        end
-        release_after_edges(0, core_rst_n);
       end
     join
     read_check(12'h008, 32'h0, OKAY);
@@ -660,18 +688,70 @@ module tb_regs;
     first_read_after_reset(12'h088, 32'h4321);
 
     step("core reset in the cycle of a read handshake");
+    after_edge();
+    s_axil_araddr = 12'h088;
+    s_axil_arvalid = 1'b1;
+    wait_ready_high();
+    core_rst_n = 1'b0;
+    #1 if (!s_axil_arready) begin
+      errors++;
+      $display("%0t: arready fell with the core reset", $time);
+    end
+
+    // 1 ps before the edge that ends the cycle
+    #442;
+    if (!s_axil_arready) begin
+      errors++;
+      $display("%0t: read not taken at the end of the cycle of the core reset", $time);
+    end
+    after_edge();
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+
+    // count responses until well after the reset ends
+    responses = 0;
+    data = '0;
+    response = OKAY;
+    for (int count = 0; count < 10; count++) begin
+      before_edge();
+      if (s_axil_rvalid) begin
+        responses++;
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      after_edge();
+      if (count == 2) core_rst_n = 1'b1;
+    end
+    s_axil_rready = 1'b0;
+    if (responses != 1) begin
+      errors++;
+      $display("%0t: %0d responses to the read taken in the core reset", $time, responses);
+    end else if (data !== 32'h4321 || response !== OKAY) begin
+      errors++;
+      $display("%0t: read taken in the core reset gave %h (%0d)", $time, data, response);
+    end
+
+    step("core reset in the cycle of a write handshake");
     fork
-      read_check(12'h088, 32'h4321, OKAY);
+      shadow_write(12'h08C, 32'h0000_1357, 4'hF);
       begin
         wait_ready_high();
         core_rst_n = 1'b0;
-        #1 if (s_axil_arready) begin
+        #1 if (!s_axil_awready || !s_axil_wready) begin
           errors++;
-          $display("arready still high after the core reset assertion");
+          $display("%0t: write readies fell with the core reset", $time);
+        end
+        #442;
+        if (!s_axil_awready || !s_axil_wready) begin
+          errors++;
+          $display("%0t: write not taken at the end of the cycle of the core reset", $time);
         end
         release_after_edges(4, core_rst_n);
       end
     join
+    wait (core_rst_axil == 1'b0);
+    read_check(12'h08C, 32'h1357, OKAY);
+    check_shadow_buses();
 
     step("AXI4-Lite reset in the cycle of a write handshake");
     fork
