@@ -31,8 +31,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 
 # port budgets
-# The tester strobes each port at the mean arrival of its own clock, as the
-# functional neighbors do.
+# The tester strobes each functional port at the mean arrival of its own
+# clock, as the functional neighbors do. Every scan_in, the axil_clk and
+# fab_clk chains' included, is timed against core_clk.
 set core_clk_tester [at_mean_arrival core_clk]
 set core_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready scan_in*}]
 set core_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast s_axis_tready}]

@@ -14,8 +14,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # main mesh
-# M7 carries only short straps under the M9 straps to join M6 to M8, so most
-# of its tracks stay free for the north-south pass-through.
+# M7 straps run the full height under the M8 and M9 straps to join M6 to M8.
+# A pair every 21.6 um covers 5% of M7, which leaves the rest of the layer
+# to the north-south pass-through.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
