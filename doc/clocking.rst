@@ -74,7 +74,7 @@ A gated clock belongs to its master clock.
        counters are preset
    * - ``eaw_regs``
      - one for each weight table entry, ``3 * WEIGHT_DEPTH``
-     - a write to that entry, or ``axil_rst``
+     - a write to that entry, or ``axil_rst`` while ``APPLY`` is clear
 
 The table entries have no hold multiplexer, because their clock runs only
 when they are written.
@@ -112,7 +112,7 @@ Every other flop has a synchronous reset or none.
    * - ``core_rst_n``
      - ``u_core_reset_axil_sync``
      - ``axil_clk``
-     - ``eaw_regs``: holds the AXI4-Lite readies low and clears ``APPLY``
+     - ``eaw_regs``: takes no new AXI4-Lite transaction, clears ``APPLY``
        and ``STATUS``
 
 The register file sees the core reset through its own synchronizer on
@@ -120,14 +120,19 @@ The register file sees the core reset through its own synchronizer on
 That copy is released on ``axil_clk`` edges, one or two ``core_clk`` cycles
 after the core's own, so no request reaches the core while it is still in
 reset.
-It also keeps the path from the reset to the AXI4-Lite ready ports inside
-the ``axil_clk`` domain.
 
 The readies of ``s_axis`` and ``s_axil`` and the valids of ``m_axis``,
 ``s_axil_b`` and ``s_axil_r`` are the AND of their register and the inverse
-of the synchronized reset behind them.
-They fall as soon as the pin is asserted, and no handshake can complete at
-the next edge while the logic is already in reset.
+of the synchronized reset of the logic behind them: the core reset for the
+pixel streams, the AXI4-Lite reset for the register port.
+They fall as soon as the pin is asserted, and the state behind them is
+cleared at the next edge, so the handshake is lost on both sides.
+The core reset gates no AXI4-Lite ready, because the register file stays out
+of it.
+A master sees a port up to its output budget late, so an asynchronous fall
+there would let it complete a handshake that the register file had dropped.
+The register file instead takes no new transaction at an edge where it sees
+the core in reset, and one it has accepted completes with its response.
 The assertion is an asynchronous event and is not timed.
 The release is an ordinary path of the synchronizer's clock.
 

@@ -87,7 +87,8 @@ First round
      - AXI4-Lite accepts a write while the core alone is in reset, and it
        is lost.
      - serious
-     - AXI4-Lite readies low while either reset is active.
+     - No new AXI4-Lite transaction while either reset is active, and a
+       write of 1 to ``APPLY`` in a core reset answers ``SLVERR``.
      - ``core_reset`` and ``axil_reset`` runs.
    * - DR-9
      - A fabric reset alone loses pass-through writes and credits.
@@ -137,12 +138,19 @@ Second round
        ``FIGURE frame_us``.
    * - DR-14
      - A one-sample white column (65535) at an odd position on black gives
-       a detail that reads as -1 in 16 bits; any coring threshold above 1
-       removes it.
+       a detail that reads as -1 in 16 bits; any coring threshold of 1 or
+       more removes it.
      - serious
      - Open: 16-bit coefficients wrap above the specification's wrap-free
-       range. Wider coefficients need about 20 bits at level 3, which the
-       nine macros cannot hold at four samples a word.
+       range. A coefficient that keeps its true value needs 18 bits at
+       level 1 (a full-contrast checkerboard gives ``HH1 = 131,070``) and
+       more below, where random binary stripes of full contrast reached
+       205,574 at level 2 and 231,213 at level 3 (run coefficient-range).
+       At 18 bits the level-1 detail store and the level-1 inverse lines
+       each need 34,056 bits for their rows at ``C = 200`` against the
+       32,768 of a pair of macros, whatever the packing, and the other two
+       row stores exceed theirs at 19 bits for levels 2 and 3.
+       The mend needs store capacity beyond the nine macros.
      - ``edges`` run shows the behavior against the model.
    * - DR-15
      - The inverse update took its weights from modified details (gain
@@ -153,6 +161,12 @@ Second round
        kept beside the modified ones, and unmodified previous details.
        Open for the horizontal inverse update, whose details are rebuilt
        from modified ``HL`` and ``HH``.
+       The unmodified details exist only if the H columns are rebuilt a
+       second time from the unmodified bands, with a second vertical update
+       and predict in both inverse units and, for each level, a row of
+       unmodified even H-column samples and their weights: 448 samples and
+       448 weights in all, against 512 free samples in the row stores and
+       256 free weights.
      - ``gains`` and ``edges`` runs against the model.
    * - DR-16
      - ``APPLY`` reaches units at different times on a pipelined bus, so

@@ -214,8 +214,8 @@ Each is synchronized inside the block, so the top needs no synchronizer.
    * - ``core_rst_n``
      - ``core_clk``, and on ``axil_clk`` for the register file
      - ends any stripe, clears the active set, the sequencer and every store
-       pointer, drops ``s_axis_tready`` and ``m_axis_tvalid``, holds the
-       AXI4-Lite readies low and clears ``APPLY`` and ``STATUS.ACTIVE``; the
+       pointer, drops ``s_axis_tready`` and ``m_axis_tvalid``, stops new
+       AXI4-Lite transactions and clears ``APPLY`` and ``STATUS.ACTIVE``; the
        shadow registers keep their values
    * - ``axil_rst_n``
      - ``axil_clk``
@@ -224,9 +224,13 @@ Each is synchronized inside the block, so the top needs no synchronizer.
        the active set is kept and a stripe in progress goes on
 
 The ready ports of ``s_axis`` and ``s_axil`` and the valid ports of
-``m_axis``, ``s_axil_b`` and ``s_axil_r`` fall as soon as a reset pin is
-asserted, through gates from the synchronizer's clear, so no transfer
-completes at the next edge while the logic behind the port is in reset.
+``m_axis``, ``s_axil_b`` and ``s_axil_r`` fall as soon as the reset of the
+logic behind them is asserted (the core reset for the pixel streams, the
+AXI4-Lite reset for the register port), through gates from the
+synchronizer's clear.
+A core reset alone gates no AXI4-Lite ready: a transaction accepted as it
+falls completes with its response, and no new one is taken until the
+register file's copy of the reset is released.
 After a core reset, software must set ``APPLY`` again before the input takes
 a sample.
 The pass-through has no reset.
@@ -478,6 +482,8 @@ Two faults found by the design review stay open (DR-14 and DR-15, pending
 rows ``high_contrast_wrap`` and ``horizontal_update_weights``).
 At unity gain and zero coring the rebuild is exact for any input, so both
 show only where software sets other gains or thresholds.
+Their mends need more store capacity than the nine macros hold, as the
+design review gives for each.
 
 Coefficients are 16 bits and wrap.
 A level is free of wrap while the local contrast of the input stays at or
@@ -485,8 +491,8 @@ below 16,383 at level 1, 4,095 at level 2 and 1,023 at level 3 (in input
 codes, over the level's support).
 Above that a detail can wrap and is then read by the band unit as a
 different number: a single white column (65535) at an odd position on
-black gives a detail that reads as -1, and any coring threshold above 1
-removes the column.
+black gives a detail that reads as -1, and any coring threshold of 1 or
+more removes the column.
 The tone mapping must treat gains and coring as acting on wrapped values
 where the input has such contrast, which natural images rarely reach (the
 workload image peaks at 9,971 within 29 by 29 samples, with no wrapped

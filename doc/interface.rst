@@ -235,7 +235,9 @@ stripes.
   output sample has left;
 - while a copy is pending and no sample of the next stripe has been taken;
 - while the input buffer is full, which happens a few cycles after the
-  output stops taking samples.
+  output stops taking samples;
+- for one cycle after each cycle in which it was high and no sample was
+  taken, while the stripe's last sample is awaited.
 
 The input buffer takes at most four samples ahead of the transform, and the
 output buffer holds at most four samples including the one on the port.
@@ -252,6 +254,8 @@ a missing one) and is taken as counted, so the stripe still produces exactly
 ``H * W`` output samples.
 The output carries ``TUSER`` on the first sample of each stripe and
 ``TLAST`` on the last sample of each line, generated from the counts.
+Each stripe is one frame of the stream, so ``TUSER`` marks the first sample
+of every stripe on both ports.
 
 Without stalls, the output sample of row ``n``, column ``c`` leaves
 ``7 * W + C`` cycles after the input sample of the same row and column (the
@@ -279,6 +283,11 @@ When a write and a read are presented in the same cycle, the write is served
 first, so the read returns the written value.
 A read presented while a write is in progress waits until the write
 response has been taken, and the other way round.
+When the slave is free and both a write, with its address and data, and a
+read are waiting, the write is taken first.
+A read returns each register as it stands after the ``axil_clk`` edge that
+takes its address, and ``STATUS`` shows the core as it stood one
+``core_clk`` cycle before that edge.
 
 ``s_axil_wstrb`` enables each byte of a write, and a byte with its strobe
 low keeps its value.
@@ -302,7 +311,8 @@ A write answers ``SLVERR`` and changes nothing in these cases:
      - ``STRIPE_WIDTH``
    * - the merged height is not a multiple of 8 from 8 to 8192
      - ``STRIPE_HEIGHT``
-   * - a write of 1 to ``APPLY`` completes while the core is in reset
+   * - a write of 1 to ``APPLY`` while the core is in reset at the
+       ``axil_clk`` edge after the one that takes its address and data
      - ``CTRL``
 
 A read of an address that is not in the map answers ``SLVERR`` and returns 0.
@@ -410,6 +420,9 @@ Software writes the shadow registers and then writes 1 to ``APPLY``.
 The copy of the whole shadow set into the active set takes one
 ``core_clk`` cycle and is made at the first moment when no stripe is in
 progress and no sample of the next stripe has been taken.
+With the core idle, the copy is made at most eight ``core_clk`` cycles after
+the ``APPLY`` write's address and data are taken, and at most four when the
+input was already closed.
 A copy requested during a stripe is therefore made after that stripe's last
 output sample has left and before the next stripe's first sample is taken.
 ``APPLY_DONE`` is set when the copy is made, and ``APPLY`` reads 0 at most
@@ -424,6 +437,10 @@ Interrupts
 ``STRIPE_DONE`` is set when a stripe's last output sample has been taken,
 ``APPLY_DONE`` when a copy is made, and each framing bit when an input
 sample breaks its rule.
+``STRIPE_DONE`` is set within two ``core_clk`` cycles after the stripe's
+last output sample is taken, ``APPLY_DONE`` within two after the copy, and a
+framing bit within three after the sample leaves the input buffer for the
+transform (four or five after the port took it when the buffer was empty).
 A bit stays set until software writes 1 to it.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, one
 ``axil_clk`` cycle after the bits that make it so.
@@ -451,10 +468,10 @@ Concurrent requests
      - the copy follows the stripe's drain
    * - ``APPLY`` and the first sample of the next stripe arriving at
        ``s_axis``
-     - if the sample is taken before the core sees the request, that stripe
-       runs with the old set and the copy follows its drain, and otherwise
-       the copy comes first (the order of two that arrive within a few
-       cycles is free)
+     - with the core idle, a first sample taken up to four ``core_clk``
+       cycles after the ``APPLY`` write's address and data are taken starts
+       a stripe with the old set, and the copy follows its drain.
+       A later first sample waits for the copy.
    * - a read of ``STATUS`` or ``CTRL`` and the change it reports (copy,
        stripe start or end)
      - the read returns the value before or after, and the order is free
@@ -462,7 +479,9 @@ Concurrent requests
      - ``APPLY`` is cleared and no copy is made
    * - ``axil_rst_n`` while ``APPLY`` reads 1
      - ``APPLY`` is cleared, and a copy that the core has already taken
-       completes, so whether the copy is made is free
+       completes with the applied set, so whether the copy is made is free.
+       The shadow set returns to its reset values one ``axil_clk`` cycle
+       after ``APPLY``.
    * - a ``TUSER`` error and a ``TLAST`` error on one sample
      - both bits are set
    * - ``axil_rst_n`` and a core event
@@ -476,8 +495,8 @@ Concurrent requests
 Resets
 ------
 
-Each reset pin is asserted asynchronously, and the readies and valids that
-the table below names fall at once.
+Each reset pin is asserted asynchronously, and the readies, valids and
+``irq`` that the table below names fall at once.
 A domain leaves reset on the second rising edge of its clock after its pin
 goes high.
 For the AXI4-Lite port both resets are counted on ``axil_clk``.
@@ -501,7 +520,8 @@ cycle.
      - ``APPLY`` and ``STATUS`` cleared; shadow set, ``IRQ_STATUS`` and
        ``IRQ_ENABLE`` kept
      - stripe ended, active set cleared, stores emptied
-     - ``s_axis_tready``, ``m_axis_tvalid`` and the AXI4-Lite readies low
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low, and no new AXI4-Lite
+       transaction taken
    * - both
      - all registers to reset values
      - as for the core reset
@@ -512,5 +532,11 @@ An AXI4-Lite reset discards a transaction in progress, and no response is
 given for it.
 A core reset alone lets a transaction whose address was taken complete
 with its response, and takes no new one.
-A write of 1 to ``APPLY`` that completes in a core reset answers
-``SLVERR``.
+The core reset gates no AXI4-Lite ready, so a ready that is high when
+``core_rst_n`` falls stays high to the end of that ``axil_clk`` cycle, and
+its transaction completes.
+The register file sees the core in reset from the assertion of
+``core_rst_n`` to the second rising edge of ``axil_clk`` after its release,
+and takes no transaction at an edge within that time.
+A write of 1 to ``APPLY`` answers ``SLVERR`` when the core is in reset at
+the ``axil_clk`` edge after the one that takes its address and data.

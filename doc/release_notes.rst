@@ -43,6 +43,23 @@ Every figure below names the run that made it, and the run table in
      - not run to its end
      - not signed off
 
+After release 1.3
+-----------------
+
+The register file's RTL has changed since release 1.3, and no layout has
+been made of it (run reset-mends).
+An AXI4-Lite reset that meets a pending ``APPLY`` clears it at once and
+the shadow set one ``axil_clk`` cycle later, so a copy that the core
+decided on the edge that clears ``APPLY`` loads the applied set, where
+release 1.3 could load the shadow set's reset values.
+The core reset no longer gates the AXI4-Lite readies, so a transaction
+accepted as ``core_rst_n`` falls completes with its response, where a
+master that sees the port late could complete a handshake that release
+1.3 dropped.
+The mends of DR-14 and DR-15 need more store capacity than the nine
+macros hold (run coefficient-range, design review), so the next layout
+waits for them.
+
 Release 1.3
 -----------
 

@@ -622,8 +622,8 @@ Configuration
 Software writes shadow registers over AXI4-Lite and then sets ``APPLY``.
 The sequencer copies the whole shadow set into the active registers of
 every unit in one ``core_clk`` cycle, at the first moment when no stripe is
-in progress: at once when the core is idle, otherwise after the current
-stripe has drained.
+in progress: with the core idle at most eight ``core_clk`` cycles after the
+``APPLY`` write is taken, otherwise after the current stripe has drained.
 No stripe therefore runs with a mixture of two sets.
 ``APPLY`` reads 1 until the copy is done, and shadow writes are refused with
 ``SLVERR`` while it is 1, so a copy never takes a half-written set.
@@ -642,8 +642,9 @@ setting ``APPLY`` again.
 An AXI4-Lite reset alone returns the shadow registers, ``APPLY``, the
 interrupt status and enables to their reset values; the active set is kept
 and a stripe in progress goes on.
-The AXI4-Lite ready signals are low while either reset is active, because
-writes land in core-domain registers.
+The AXI4-Lite port takes no new transaction while either reset is active.
+Its readies fall at once with the AXI4-Lite reset, and a transaction that
+was accepted before a core reset completes with its response.
 The pass-through has no reset.
 
 Stream protocol

@@ -338,6 +338,25 @@ on no chain.
 With one ``SE`` pin tied low, which the trace cannot see, chain 14 gave 182
 of 258 bits wrong in simulation.
 
+Reset bench
+-----------
+
+``tests/resets`` sweeps a reset of one domain alone across a handshake of
+the other at the ports of ``eaw``, with an AXI4-Lite master that sees the
+slave's outputs 1,000 ps late, the port budget of ``s_axil``.
+Sweep 1 asserts ``axil_rst_n`` at 254 points around the copy of a set
+applied during a stripe, and the next stripe must come out as the reference
+model gives it under the old set or under the applied one.
+Sweep 2 asserts ``core_rst_n`` 100 to 1,500 ps before the end of an
+AXI4-Lite accept cycle, 42 points of a write and a read, and every
+transaction must be taken and answered exactly once.
+``make ci`` runs it (about 20 seconds of simulation).
+On the RTL of release 1.3 it fails 13 points of sweep 1 and 38 of sweep 2
+(run reset-mends),
+and on the current RTL none.
+Its two configurations have the same shape, so a copy that took the width or
+height of one set and the rest of the other would pass sweep 1.
+
 Coverage
 --------
 
@@ -353,7 +372,8 @@ Differential comparison
 -----------------------
 
 A change of the RTL that must keep the function is compared at the ports
-with release 1.2's RTL (commit ``bbf3995``) by ``tests/diff``, a
+with the RTL of commit ``1fac935`` (release 1.3's with the register file's
+reset changes) by ``tests/diff``, a
 Verilator build of both designs under one top whose C++ bench feeds them the
 same random stimulus and compares every output port at every clock edge.
 The stimulus covers every legal stripe width, stripes of 6,144 and 8,192
@@ -367,8 +387,9 @@ bit in a copy of the RTL and passes only if the comparison finds the
 difference, which it does in the 8,192-row stripe
 (``MISMATCH cycle 3747 (3533.9 ns) m_axis_tdata``).
 Release 1.2's RTL was itself compared with release 1.1's in run area-rtl,
-and it has been the reference since run lift-step-1150, in which the
-planted difference was found against it at the same cycle.
+and it was the reference from run lift-step-1150 until run reset-mends,
+which changed the register file's function and moved the reference to
+commit ``1fac935``.
 
 Open items
 ----------
@@ -389,6 +410,13 @@ The following rules are not checked by any run:
   document gives;
 - the store's slot, overrun, underflow and 13-tick assertions, which are the
   RTL's own; they are active in every run, and a run that trips one fails.
+
+The reset monitor of ``eaw_tb`` holds the AXI4-Lite readies low in every
+cycle of a core reset.
+The interface now lets a ready that is high when ``core_rst_n`` falls stay
+high to the end of that cycle, and no run asserts a core reset in an accept
+cycle, so the locked testbench passes without judging that case.
+The reset bench and the unit bench of the register file judge it.
 
 
 Mutants

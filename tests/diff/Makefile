@@ -1,6 +1,6 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/diff
-RELEASE := bbf3995
+RELEASE := 1fac935
 MACRO := $(ROOT)/tb/models/fakeram_256x64.sv
 
 CANDIDATE ?= $(ROOT)/rtl
@@ -27,7 +27,7 @@ run: $(BIN)
 all: $(BIN)
 	./run_set.sh $(BIN) $(BUILD)/runs
 
-# reference: release 1.2 with every module and package renamed
+# reference: the RTL of RELEASE with every module and package renamed
 # the stamp names the commit, so that a new RELEASE replaces an old copy
 $(REF)/renamed.$(RELEASE):
 	rm -rf $(REF)

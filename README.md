@@ -32,11 +32,21 @@ commit.
 The constraints take `core_clk`'s period from `EAW_CORE_PERIOD`, 869 ps
 unless it is set, and `signoff/eaw.toml` sets 943.
 
+The RTL here differs from release 1.3's in the register file
+alone, and it is not laid out or signed off: an AXI4-Lite reset no longer
+lets a pending copy load the shadow set's reset values, and the core reset
+no longer gates the AXI4-Lite readies (run reset-mends; the release notes
+give both).
+It passes the locked testbench, the unit benches, the reset bench and CI's
+flow through global placement, and `make signoff` would build a new layout
+from it.
+The figures below are release 1.3's.
+
 These items stay open in `tb/pending`, and no check fails on them:
 
 - `cells_planned`: synthesis gives 104,044 cells, 2.2 times the requirements' first estimate of about 48,000, and the size check plans the locked limits' 96,000.
-- `high_contrast_wrap`: details wrap above the wrap-free local contrast (design review DR-14).
-- `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15).
+- `high_contrast_wrap`: details wrap above the wrap-free local contrast (design review DR-14); coefficients that keep their true values do not fit the nine macros (run coefficient-range).
+- `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15); its mend needs new rows of unmodified values beyond the weight store's free space.
 - `mutant_active_table_bit`: mutant 14 survives the locked testbench and is caught only by the differential comparison.
 
 The release history is in the Cusk-EAW release notes, and the classes of
@@ -101,7 +111,7 @@ does not apply.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, and the flow through global placement with the early sign-off runs and the floorplan check (`.ci/run` calls it) |
+| `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, the reset bench (`make resets`, `tests/resets`), and the flow through global placement with the early sign-off runs and the floorplan check (`.ci/run` calls it) |
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); the repair makes threshold swaps (LVT to SLVT for setup, to RVT for hold), which keep every wire, and moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock (`ECO_CLOCK_MOVES=0` leaves the moves out); `ECO_HOLD=1` adds hold buffers; the moved and added nets are routed while every other net holds its wire as fixed special shapes, and a check in a session of its own (`flow/eco/check.tcl`) reads the router's checker round each routed net and has the route tried again with any net that a marker pairs with a routed one |
 | `make early` | `signoff run --early` on the placed database for both grades, `signoff/eaw.toml` into `build/early` and `signoff/eaw_1150.toml` into `build/early_1150`; CI's early run judges both as well |
