@@ -458,6 +458,9 @@ caught mutant 22.
 On the release 1.2 RTL (commit ``bbf3995``) the same check caught 28 of 30
 mutants of the whole draw and 19 of 20 in control logic.
 Survivor 104 is the one below.
+On commit ``1fac935`` it again caught 28 of 30 and 19 of 20, with 99.7% of
+lines and 99.0% of branches covered (``make ci`` at ``1f548ae``), and the
+register file's new expressions moved survivor 104's number to 105.
 Survivor 29 inverts bit 5 of ``u_l23`` reader 2's next fetch pointer, as
 survivor 28 did in release 1.1; the reader now has phase 15, so it decides
 each fetch in a tick with an even slot count, where the pointer is right,
