@@ -84,7 +84,7 @@ judged under both grades (run signoff-1.3 unless named).
 | detailed route | | 1 h 59 min at 10 threads, peak 41.6 GB as the router counts it, 42.6 GB resident, no swap (run grade-2) | | 1 h 42 min, 40.3 GB (layout-1.2) |
 | release | sign-off passes on the release | `SIGNOFF PASS`, 29 checks, record 21 of 21 (run release-1.3) | `SIGNOFF PASS`, 29 checks, record 20 of 20 | `SIGNOFF PASS`, 29 checks (release-1.2) |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference (run withdrawn-macro) | | |
-| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `785b291`, both grades' early runs and the reset bench: `ci: 5 passed, 0 failed` in 7.7 minutes (flow branch 465 s) on an idle machine | | release 1.3: 7.7 minutes at `aa29e7b` |
+| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `785b291`, both grades' early runs and the reset bench: `ci: 5 passed, 0 failed` in 7.7 minutes (flow branch 465 s) on an idle machine | | |
 
 ## Tools
 
