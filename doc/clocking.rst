@@ -112,7 +112,7 @@ Every other flop has a synchronous reset or none.
    * - ``core_rst_n``
      - ``u_core_reset_axil_sync``
      - ``axil_clk``
-     - ``eaw_regs``: takes no new AXI4-Lite transaction, clears ``APPLY``
+     - ``eaw_regs``: raises no AXI4-Lite ready, clears ``APPLY``
        and ``STATUS``
 
 The register file sees the core reset through its own synchronizer on
@@ -131,8 +131,8 @@ The core reset gates no AXI4-Lite ready, because the register file stays out
 of it.
 A master sees a port up to its output budget late, so an asynchronous fall
 there would let it complete a handshake that the register file had dropped.
-The register file instead takes no new transaction at an edge where it sees
-the core in reset, and one it has accepted completes with its response.
+The register file instead raises no ready at an edge where it sees the core
+in reset, and a transaction whose ready was high completes with its response.
 The assertion is an asynchronous event and is not timed.
 The release is an ordinary path of the synchronizer's clock.
 

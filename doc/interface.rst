@@ -287,7 +287,8 @@ When the slave is free and both a write, with its address and data, and a
 read are waiting, the write is taken first.
 A read returns each register as it stands after the ``axil_clk`` edge that
 takes its address, and ``STATUS`` shows the core as it stood one
-``core_clk`` cycle before that edge.
+``core_clk`` cycle before that edge, or 0 when the core is in reset at the
+next ``axil_clk`` edge.
 
 ``s_axil_wstrb`` enables each byte of a write, and a byte with its strobe
 low keeps its value.
@@ -531,12 +532,12 @@ A transfer is never accepted while the logic behind it is in reset.
 An AXI4-Lite reset discards a transaction in progress, and no response is
 given for it.
 A core reset alone lets a transaction whose address was taken complete
-with its response, and takes no new one.
+with its response.
 The core reset gates no AXI4-Lite ready, so a ready that is high when
 ``core_rst_n`` falls stays high to the end of that ``axil_clk`` cycle, and
 its transaction completes.
 The register file sees the core in reset from the assertion of
 ``core_rst_n`` to the second rising edge of ``axil_clk`` after its release,
-and takes no transaction at an edge within that time.
+and raises no ready at an edge within that time.
 A write of 1 to ``APPLY`` answers ``SLVERR`` when the core is in reset at
 the ``axil_clk`` edge after the one that takes its address and data.

@@ -642,7 +642,7 @@ setting ``APPLY`` again.
 An AXI4-Lite reset alone returns the shadow registers, ``APPLY``, the
 interrupt status and enables to their reset values; the active set is kept
 and a stripe in progress goes on.
-The AXI4-Lite port takes no new transaction while either reset is active.
+The AXI4-Lite port raises no ready while either reset is active.
 Its readies fall at once with the AXI4-Lite reset, and a transaction that
 was accepted before a core reset completes with its response.
 The pass-through has no reset.
