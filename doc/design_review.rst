@@ -161,12 +161,13 @@ Second round
        kept beside the modified ones, and unmodified previous details.
        Open for the horizontal inverse update, whose details are rebuilt
        from modified ``HL`` and ``HH``.
-       The unmodified details exist only if the H columns are rebuilt a
-       second time from the unmodified bands, with a second vertical update
-       and predict in both inverse units and, for each level, a row of
-       unmodified even H-column samples and their weights: 448 samples and
-       448 weights in all, against 512 free samples in the row stores and
-       256 free weights.
+       Rebuilding the unmodified H columns a second time does not fit the
+       free words and slots of the stores in any form counted.
+       Carrying the forward's 4-bit table index of every horizontal detail
+       to the inverse through a FIFO a level fits by count (run
+       update-weight-schemes: 158 of the 160 free words, level 1 split over
+       ``l1f`` and ``l23``, at a table depth of 16 or less) and is not
+       built.
      - ``gains`` and ``edges`` runs against the model.
    * - DR-16
      - ``APPLY`` reaches units at different times on a pipelined bus, so

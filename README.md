@@ -46,7 +46,7 @@ These items stay open in `tb/pending`, and no check fails on them:
 
 - `cells_planned`: synthesis gives 104,044 cells, 2.2 times the requirements' first estimate of about 48,000, and the size check plans the locked limits' 96,000.
 - `high_contrast_wrap`: details wrap above the wrap-free local contrast (design review DR-14); coefficients that keep their true values do not fit the nine macros (run coefficient-range).
-- `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15); its mend needs new rows of unmodified values beyond the weight store's free space.
+- `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15); carrying the forward's 4-bit table indices through a FIFO a level fits the nine macros by count (158 of 160 free words, run update-weight-schemes) and is not built.
 - `mutant_active_table_bit`: mutant 14 survives the locked testbench and is caught only by the differential comparison.
 
 The release history is in the Cusk-EAW release notes, and the classes of
@@ -132,7 +132,9 @@ does not apply.
 | `tests/diff/` | differential comparison with release 1.2's RTL at the ports, run by hand |
 | `tests/xprop/` | four-state check of a netlist in Icarus Verilog |
 | `tests/scan/` | scan shift check of a placed or routed netlist in Icarus Verilog |
+| `tests/resets/` | reset bench: each reset asserted across the other domain's handshakes, judged at the ports (in CI) |
 | `tests/eco/` | check that the ECO swaps a cell only to a twin with the same routing shapes |
+| `tests/flight/` | count of the horizontal details of each level held between the forward and the inverse, run by hand |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | `scripts/` | kit set-up, slot-table generator, own checks and reports |
