@@ -411,12 +411,13 @@ The following rules are not checked by any run:
 - the store's slot, overrun, underflow and 13-tick assertions, which are the
   RTL's own; they are active in every run, and a run that trips one fails.
 
-The reset monitor of ``eaw_tb`` holds the AXI4-Lite readies low in every
-cycle of a core reset.
-The interface now lets a ready that is high when ``core_rst_n`` falls stay
-high to the end of that cycle, and no run asserts a core reset in an accept
-cycle, so the locked testbench passes without judging that case.
-The reset bench and the unit bench of the register file judge it.
+The reset monitor of ``eaw_tb`` lets an AXI4-Lite ready that is high when
+``core_rst_n`` falls stay high to the end of that ``axil_clk`` cycle, and
+fails a ready that changes in that cycle or is high later in the core
+reset.
+During an AXI4-Lite reset every ready must be low.
+No run of the testbench asserts a core reset in an accept cycle, so the
+reset bench and the unit bench of the register file judge that case.
 
 
 Mutants
