@@ -372,6 +372,56 @@ dict for {clock nets} $leaves {
     }
   }
 }
+
+# Register clock pins above the leaves
+# In run signoff-1.4 the tree left u_l1f.clear_q on the net that drives nine
+# leaf buffers across 100 um, and its clock pin saw 87.5 ps of slew at TT
+# (limit 60). A register clock pin on a net that also drives clock buffers
+# moves to the output net of the nearest of those buffers, one buffer later.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[drives_clock $inst]} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers eq {} || $registers eq {}} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    foreach buffer $buffers {
+      foreach output [$buffer getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [$output getAvgXY] found ox oy
+          set d [expr {abs($x - $ox) + abs($y - $oy)}]
+          if {$best eq "NULL" || $d < $nearest} {
+            set best [$output getNet]
+            set nearest $d
+          }
+        }
+      }
+    }
+    puts [format "eco: clock pin %s/%s from %s, which drives %d clock buffers, to %s (%.1f um)" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [llength $buffers] \
+            [$best getName] [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
+    puts $moves "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]"
+    incr moved
+  }
+}
 close $moves
 puts "eco: $moved clock pins to move"
 
