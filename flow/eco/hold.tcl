@@ -47,6 +47,73 @@ proc hold_summary {label} {
     puts [format "eco: %s %s hold worst %.1f ps, %d endpoints below 0" $label $corner $worst [llength $paths]]
   }
 }
+# Register clock pins above the leaves
+# In run signoff-1.4 the tree left u_l1f.clear_q on the net that drives nine
+# leaf buffers across 100 um, and its clock pin saw 87.5 ps of slew at TT
+# (limit 60). A register clock pin on a net that also drives clock buffers
+# moves to the output net of the nearest of those buffers, one buffer later.
+# The move is made here for the repairs below, which must see the later
+# clock (moved after them, that pin's scan input missed hold by 7.7 ps at
+# FF), and undone before the database is written: flow/eco/route.tcl makes
+# it on the routed database with the moves below.
+
+# A clock gate stays where the tree put it: moving it would move the
+# arrival at every register behind it.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set trunk_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[drives_clock $inst]} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers eq {} || $registers eq {}} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    foreach buffer $buffers {
+      foreach output [$buffer getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [$output getAvgXY] found ox oy
+          set d [expr {abs($x - $ox) + abs($y - $oy)}]
+          if {$best eq "NULL" || $d < $nearest} {
+            set best [$output getNet]
+            set nearest $d
+          }
+        }
+      }
+    }
+    lappend trunk_moves [list $iterm $net $best $nearest [llength $buffers]]
+  }
+}
+foreach move $trunk_moves {
+  lassign $move iterm old new
+  $iterm disconnect
+  $iterm connect $new
+}
+
 hold_summary before
 
 # repair
@@ -318,15 +385,11 @@ proc leaf_driver {net} {
   }
   return NULL
 }
-# A clock gate stays where the tree put it: moving it would move the
-# arrival at every register behind it.
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
+# the moves of registers above the leaves, undone in this database
+foreach move $trunk_moves {
+  lassign $move iterm old new nearest count
+  $iterm disconnect
+  $iterm connect $old
 }
 set leaves [dict create]
 foreach net [$block getNets] {
@@ -373,54 +436,13 @@ dict for {clock nets} $leaves {
   }
 }
 
-# Register clock pins above the leaves
-# In run signoff-1.4 the tree left u_l1f.clear_q on the net that drives nine
-# leaf buffers across 100 um, and its clock pin saw 87.5 ps of slew at TT
-# (limit 60). A register clock pin on a net that also drives clock buffers
-# moves to the output net of the nearest of those buffers, one buffer later.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set buffers {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[drives_clock $inst]} {
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-      }
-    } elseif {[[$inst getMaster] isSequential]} {
-      lappend registers $iterm
-    }
-  }
-  if {$buffers eq {} || $registers eq {}} {
-    continue
-  }
-  foreach iterm $registers {
-    lassign [$iterm getAvgXY] found x y
-    set best NULL
-    foreach buffer $buffers {
-      foreach output [$buffer getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lassign [$output getAvgXY] found ox oy
-          set d [expr {abs($x - $ox) + abs($y - $oy)}]
-          if {$best eq "NULL" || $d < $nearest} {
-            set best [$output getNet]
-            set nearest $d
-          }
-        }
-      }
-    }
-    puts [format "eco: clock pin %s/%s from %s, which drives %d clock buffers, to %s (%.1f um)" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [llength $buffers] \
-            [$best getName] [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
-    puts $moves "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]"
-    incr moved
-  }
+foreach move $trunk_moves {
+  lassign $move iterm old new nearest count
+  puts [format "eco: clock pin %s/%s from %s, which drives %d clock buffers, to %s (%.1f um)" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$old getName] $count \
+          [$new getName] [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
+  puts $moves "[[$iterm getInst] getName] [[$iterm getMTerm] getName] [$new getName]"
+  incr moved
 }
 close $moves
 puts "eco: $moved clock pins to move"
