@@ -104,22 +104,31 @@ the same fixes gave on the smaller netlist.
        signoff-1.2)
    * - clock-pin slew
      - tree leaves not limited; then one flop hung on a leaf about 120 um
-       away
+       away; in release 1.4 one flop hung on the net that drives nine leaf
+       buffers across about 100 um
      - 70 ps limit on the tree at the slow corner; the ECO moves a register
        clock pin more than 50 um from its leaf to the nearest leaf of the
-       same gated clock
+       same gated clock, and a register clock pin on a net that drives
+       clock buffers to the nearest of their leaves, timed before its hold
+       swaps
      - 8 pins over 60 ps at TT in run full-flat; one pin at 86.6 ps after
        the tree's limit (run signoff-eco-rvt); with the moves 30.1 ps, first
        with routing and DRC markers (run signoff-eco-held), then clean (run
        signoff-eco-check); release 1.2: one pin moved from 55.3 to 5.5 um,
-       worst pin 31.3 ps (run signoff-1.2)
+       worst pin 31.3 ps (run signoff-1.2); release 1.4:
+       ``u_l1f.clear_q`` at 87.5 ps on ``clknet_2_0_0_core_clk_regs``,
+       moved to a leaf 18.6 um away, whose later clock first cost its scan
+       input 7.7 ps of hold at FF until the move was timed before the
+       swaps (run signoff-1.4)
    * - router violations
      - end-of-line keep-out between the access wires of one cell's pins on
        M2
      - placement padding tried, with no effect
      - zero violations at the router's own end in its eighth pass, 198
        minutes (run closure-2); release 1.2: zero after pass 7 (28,999,
-       3,561, 2,362, 68, 3, 3 and 0), 102 minutes (run layout-1.2)
+       3,561, 2,362, 68, 3, 3 and 0), 102 minutes (run layout-1.2);
+       release 1.4: zero after pass 8 (29,481, 3,963, 2,285, 91, 12, 7, 7
+       and 0), 104 minutes (run layout-1.4)
    * - router memory
      - the router's memory grows with the share of a pass done, not with
        threads
@@ -127,7 +136,8 @@ the same fixes gave on the smaller netlist.
      - 45.8 GB as the router counts it and 46.9 GB resident (run
        closure-2), 46.7 GB in run rebuild; release 1.2: 40.3 GB and
        41.3 GB resident (run layout-1.2); the swap file stayed unused in runs
-       rebuild and layout-1.2
+       rebuild and layout-1.2; release 1.4: 43.6 GB and 44.7 GB resident
+       (run layout-1.4, swap not sampled)
    * - route longer than a session
      - the router keeps its work in memory until its end, so a stop loses
        every pass
