@@ -168,6 +168,10 @@ Second round
        update-weight-schemes: 158 of the 160 free words, level 1 split over
        ``l1f`` and ``l23``, at a table depth of 16 or less) and is not
        built.
+       The inverse predicts of both directions weigh rebuilt even samples,
+       as the specification defines them, so at gains other than unity
+       their weights can also differ from the forward's; no case of it was
+       measured.
      - ``gains`` and ``edges`` runs against the model.
    * - DR-16
      - ``APPLY`` reaches units at different times on a pipelined bus, so

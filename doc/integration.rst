@@ -161,8 +161,8 @@ No signal crosses between ``fab_clk`` and the other clocks.
 
 The block's insertion delay, from each clock pin to the register that its
 port budgets count from, is folded into the hand-off constraints.
-On release 1.3's final database it is as below (early and late, mode
-``func``, wires extracted by OpenRCX, the views of run signoff-1.3).
+On release 1.4's final database it is as below (early and late, mode
+``func``, wires extracted by OpenRCX, the views of run signoff-1.4).
 It is a property of the layout, so both grades' views carry the same
 values.
 
@@ -174,25 +174,25 @@ values.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 328.0, 379.3
-     - 267.6, 308.8
-     - 237.6, 272.7
+     - 316.7, 367.6
+     - 257.8, 298.2
+     - 228.1, 262.9
    * - ``axil_clk``
-     - 286.5, 329.4
-     - 217.8, 251.2
-     - 182.1, 208.3
+     - 274.0, 317.5
+     - 209.9, 242.2
+     - 176.2, 202.0
    * - ``fab_clk``
-     - 90.8, 106.3
-     - 75.8, 88.4
-     - 68.1, 79.3
+     - 92.0, 107.8
+     - 77.0, 90.0
+     - 69.6, 81.1
 
-A top balanced to release 1.2 must be balanced again.
-Release 1.2's ``core_clk`` arrived 10 to 12 ps earlier and its ``axil_clk``
-6 to 14 ps earlier than release 1.3's, and its ``fab_clk`` 1.4 to 2.1 ps
-later
-(release 1.2's values: ``core_clk`` 316.7, 367.0 at SS, 256.9, 298.3 at
-TT, 227.1, 263.1 at FF; ``axil_clk`` 272.9, 316.9, 209.0, 241.5, 175.0,
-202.1; ``fab_clk`` 92.4, 108.4, 77.2, 90.3, 69.7, 81.3; run handoff-1.2).
+A top balanced to release 1.3 must be balanced again.
+Release 1.3's ``core_clk`` arrived 10 to 12 ps later and its ``axil_clk``
+9 to 13 ps later than release 1.4's, and its ``fab_clk`` 1.2 to 1.5 ps
+earlier (release 1.3's values: ``core_clk`` 328.0, 379.3 at SS, 267.6,
+308.8 at TT, 237.6, 272.7 at FF; ``axil_clk`` 286.5, 329.4, 217.8, 251.2,
+182.1, 208.3; ``fab_clk`` 90.8, 106.3, 75.8, 88.4, 68.1, 79.3; run
+signoff-1.3).
 
 The abstract also gives the spread of the insertion over every register of
 a clock as the clock pin's ``min_clock_tree_path`` and
@@ -324,7 +324,7 @@ The block's signals stop at M7, so M8 and M9 carry supply alone.
 
 The block's own static drop, at the typical corner (0.70 V) with every
 macro clocked and each rail held at its M9 pins, as sign-off measured it on
-release 1.3's final database (run signoff-1.3):
+release 1.4's final database (run signoff-1.4):
 
 .. list-table::
    :header-rows: 1
@@ -335,20 +335,20 @@ release 1.3's final database (run signoff-1.3):
      - ``VSS`` drop
      - share left to the top (``VDD``, ``VSS``)
    * - 1.15 GHz
-     - 88.68 mW
-     - 1.35% (9.42 mV)
-     - 1.23% (8.62 mV)
-     - 1.65% (11.6 mV), 1.77% (12.4 mV)
+     - 88.66 mW
+     - 1.20% (8.39 mV)
+     - 1.29% (9.06 mV)
+     - 1.80% (12.6 mV), 1.71% (11.9 mV)
    * - 1.06 GHz
-     - 81.98 mW
-     - 1.24% (8.68 mV)
-     - 1.14% (7.95 mV)
-     - 1.76% (12.3 mV), 1.86% (13.0 mV)
+     - 81.96 mW
+     - 1.10% (7.73 mV)
+     - 1.19% (8.36 mV)
+     - 1.90% (13.3 mV), 1.81% (12.6 mV)
 
 Drops of the levels add, so the top's grid and bumps may drop at most the
 share in the last column up to the block's M9 pins to keep the 3% per
 rail; a top that runs the block at 1.15 GHz must hold the first row.
-Release 1.2 read 1.17% and 1.05% at 82.03 mW (run signoff-1.2).
+Release 1.3 read 1.35% and 1.23% at 88.68 mW at 1.15 GHz (run signoff-1.3).
 
 Timing abstract
 ---------------
@@ -398,9 +398,9 @@ The two sides must agree within 10 ps.
 Agreement with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On release 1.3's final database (run signoff-1.3) the check passes at
-every corner for both grades' views, within 6.4 ps at SS, 4.3 ps at TT and
-2.9 ps at FF.
+On release 1.4's final database (run signoff-1.4) the check passes at
+every corner for both grades' views, within 5.7 ps at SS, 3.8 ps at TT and
+2.7 ps at FF.
 The table below gives the per-group figures of release 1.2's final
 database (run handoff-1.2, wires extracted by OpenRCX), which were not
 redrawn for release 1.3.
@@ -469,7 +469,7 @@ The following figures rest on it and are estimates:
   path into or out of a macro, hold into the macros included;
 - the macros' share of the workload power (1.345 pJ on each clock edge,
   2.85 mW at 1.06 GHz, and 0.13 mW of leakage each; 27.30 mW for the nine
-  at 1.06 GHz and 29.52 mW at 1.15 GHz in run signoff-1.3) and so the
+  at 1.06 GHz and 29.53 mW at 1.15 GHz in run signoff-1.4) and so the
   workload power and the static drop above.
 
 No port path passes through a macro, so the abstract's arcs do not depend

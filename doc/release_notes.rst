@@ -17,13 +17,20 @@ Every figure below names the run that made it, and the run table in
      - whole sign-off run
      - release run
      - state
+   * - 1.4
+     - ``1b8820c``
+     - run layout-1.4's route with the ECO of run signoff-1.4
+     - signoff-1.4: ``SIGNOFF PASS``, 28 checks passed under each of
+       ``signoff/eaw_1150.toml`` and ``signoff/eaw.toml``
+     - release-1.4: started, not ended when this was written
+     - signed off at 1.15 and 1.06 GHz, current
    * - 1.3
      - ``3d00f95``
      - run grade-2's route with the ECO of run signoff-1.3
      - signoff-1.3: ``SIGNOFF PASS``, 28 checks passed under each of
        ``signoff/eaw_1150.toml`` and ``signoff/eaw.toml``
      - release-1.3: ``SIGNOFF PASS`` under both, 29 checks passed each, record 21 of 21 and 20 of 20
-     - signed off at 1.15 and 1.06 GHz, current
+     - signed off at 1.15 and 1.06 GHz, replaced by release 1.4
    * - 1.2
      - ``3908353``, ``v1.2``
      - run layout-1.2's route with the ECO of run signoff-1.2
@@ -43,27 +50,78 @@ Every figure below names the run that made it, and the run table in
      - not run to its end
      - not signed off
 
-After release 1.3
------------------
+Release 1.4
+-----------
 
-The register file's RTL has changed since release 1.3, and no layout has
-been made of it (run reset-mends).
+Release 1.4 carries the register file's two reset mends on release 1.3's
+RTL, with one new layout on release 1.3's footprint (die, pins, macro
+origins, fences and power grid, which the floorplan check holds) and both
+grades' limits, signed off at 1.15 and 1.06 GHz.
 An AXI4-Lite reset that meets a pending ``APPLY`` clears it at once and
 the shadow set one ``axil_clk`` cycle later, so a copy that the core
 decided on the edge that clears ``APPLY`` loads the applied set, where
 release 1.3 could load the shadow set's reset values.
 The core reset no longer gates the AXI4-Lite readies, so a transaction
-accepted as ``core_rst_n`` falls completes with its response, where a
-master that sees the port late could complete a handshake that release
-1.3 dropped.
-The mends of DR-14 and DR-15 need more store capacity than the nine
-macros hold (run coefficient-range, design review), so the next layout
-waits for them.
+whose ready is high as ``core_rst_n`` falls is taken at the edge that ends
+that cycle and answered, where a master that sees the port late could
+complete a handshake that release 1.3 dropped (run reset-mends).
+The function is otherwise release 1.3's, and DR-14 and DR-15 stay open
+(design review; run update-weight-schemes gives a mend of DR-15 that fits
+the nine macros by count and is not built).
+
+``make route ROUTE_CORES=10`` from an empty build folder took 2 hours 16
+minutes to the routed database, with no global-route overflow and no
+router violation after its eighth pass (run layout-1.4).
+The ECO gained a rule: a register clock pin that the tree left on a net
+driving clock buffers, where ``u_l1f.clear_q`` saw 87.5 ps of slew at TT,
+moves to the nearest of their leaves, and the move is timed before the
+hold swaps (run signoff-1.4).
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7`` at ``3113ec6``
+ended ``SIGNOFF PASS`` under both configurations (run signoff-1.4), and
+``signoff run --release`` under both on the same database at ``1b8820c``
+was started and had not ended when this was written (run release-1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 at 1.15 GHz
+     - release 1.4 at 1.06 GHz
+     - release 1.3 at 1.15 GHz
+   * - setup WNS at SS, TT, FF (``func``)
+     - +11.0, +122.7, +174.3 ps
+     - +85.0, +196.7, +248.3 ps
+     - +17.2, +154.0, +221.5 ps
+   * - hold WNS at SS, TT, FF (``func``; ``shift``)
+     - +24.2, +12.6, +0.6 ps; +14.6, +12.6, +0.6 ps
+     - the same
+     - +23.8, +14.7, +5.0 ps; +22.7, +11.5, +2.0 ps
+   * - cells, final; standard-cell area
+     - 112,821; 17,065 um\ :sup:`2`
+     - the same
+     - 112,857; 17,090 um\ :sup:`2`
+   * - SLVT share
+     - 3.59% (16 RVT)
+     - the same
+     - 3.44% (30 RVT)
+   * - workload power at TT
+     - 88.66 mW
+     - 81.96 mW
+     - 88.68 mW
+   * - static IR drop, ``VDD``, ``VSS``
+     - 1.20%, 1.29%
+     - 1.10%, 1.19%
+     - 1.35%, 1.23%
+   * - detailed route at 10 threads
+     - 1 h 44 min, peak 43.6 GB (run layout-1.4)
+     - the same
+     - 1 h 59 min, 41.6 GB (run grade-2)
 
 Release 1.3
 -----------
 
-Release 1.3 is a speed grade of release 1.2: the same RTL (``bbf3995``),
+Release 1.3 was the signed-off design until release 1.4.
+It is a speed grade of release 1.2: the same RTL (``bbf3995``),
 function, ports, latency and footprint (die, pins, macro origins, fences
 and power grid, which the floorplan check holds to release 1.2's), with
 one layout closed at 1.15 GHz (``core_clk`` 0.869 ns, ``axil_clk``

@@ -10,41 +10,35 @@ The block is flat on ASAP7 with nine `fakeram_256x64` line stores, and it
 also carries the capture front end's 288-bit write path to the memory fabric
 through two `fab_clk` register stages each way.
 
-![routed layout](runs/img/signoff-1.3-final.png)
+![routed layout](runs/img/signoff-1.4-final.png)
 
-*The final database of release 1.3 (run signoff-1.3: run grade-2's route
-with the ECO's 31 threshold swaps): standard cells, the nine macros, the
-supply straps and the signal wires. Fill cells are not drawn.*
+*The final database of release 1.4 (run signoff-1.4: run layout-1.4's route
+with the ECO's 17 threshold swaps and one clock-pin move): standard cells,
+the nine macros, the supply straps and the signal wires. Fill cells are not
+drawn.*
 
 ## Status
 
-Release 1.3, commit `3d00f95`, is the signed-off release: one layout signed
-off at 1.06 GHz (`signoff/eaw.toml`) and at 1.15 GHz
-(`signoff/eaw_1150.toml`) on release 1.2's footprint (die, pins, macros,
-fences and power grid unchanged) and release 1.2's RTL.
+Release 1.4, commit `1b8820c`, is the signed-off release: one layout of
+the RTL here signed off at 1.06 GHz (`signoff/eaw.toml`) and at 1.15 GHz
+(`signoff/eaw_1150.toml`) on release 1.3's footprint (die, pins, macros,
+fences and power grid unchanged).
+Its RTL is release 1.3's with the register file's two reset mends: an
+AXI4-Lite reset no longer lets a pending copy load the shadow set's reset
+values, and the core reset no longer gates the AXI4-Lite readies (run
+reset-mends; the release notes give both).
 Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7` on run
-grade-2's route, ended `SIGNOFF PASS` with 28 checks passed under each
-configuration (run signoff-1.3), and `signoff run --release` under each
-ended `SIGNOFF PASS` with 29 checks, the record check among them (run
-release-1.3).
-Release 1.2 (`3908353`, run signoff-1.2) stays buildable from its own
+layout-1.4's route, ended `SIGNOFF PASS` with 28 checks passed under
+each configuration (run signoff-1.4), and `signoff run --release` under
+each was started at that commit and had not ended when this was written (run release-1.4).
+Release 1.3 (`3d00f95`, run signoff-1.3) stays buildable from its own
 commit.
 The constraints take `core_clk`'s period from `EAW_CORE_PERIOD`, 869 ps
 unless it is set, and `signoff/eaw.toml` sets 943.
 
-The RTL here differs from release 1.3's in the register file
-alone, and it is not laid out or signed off: an AXI4-Lite reset no longer
-lets a pending copy load the shadow set's reset values, and the core reset
-no longer gates the AXI4-Lite readies (run reset-mends; the release notes
-give both).
-It passes the locked testbench, the unit benches, the reset bench and CI's
-flow through global placement, and `make signoff` would build a new layout
-from it.
-The figures below are release 1.3's.
-
 These items stay open in `tb/pending`, and no check fails on them:
 
-- `cells_planned`: synthesis gives 104,044 cells, 2.2 times the requirements' first estimate of about 48,000, and the size check plans the locked limits' 96,000.
+- `cells_planned`: synthesis gives 103,789 cells (run layout-1.4), 2.2 times the requirements' first estimate of about 48,000, and the size check plans the locked limits' 96,000.
 - `high_contrast_wrap`: details wrap above the wrap-free local contrast (design review DR-14); coefficients that keep their true values do not fit the nine macros (run coefficient-range).
 - `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15); carrying the forward's 4-bit table indices through a FIFO a level fits the nine macros by count (158 of 160 free words, run update-weight-schemes) and is not built.
 - `mutant_active_table_bit`: mutant 14 survives the locked testbench and is caught only by the differential comparison.
@@ -55,36 +49,36 @@ miss met in closure, with their causes and fixes, are in Cusk-EAW closure.
 ## Targets
 
 Each figure names the run that made it; the run table in `runs/` gives
-each run's commit. Release 1.3's figures come from one final database,
-judged under both grades (run signoff-1.3 unless named).
+each run's commit. Release 1.4's figures come from one final database,
+judged under both grades (run signoff-1.4 unless named).
 
-| target | requirement | release 1.3 at 1.15 GHz | release 1.3 at 1.06 GHz | release 1.2 (signoff-1.2) |
+| target | requirement | release 1.4 at 1.15 GHz | release 1.4 at 1.06 GHz | release 1.3 (signoff-1.3), 1.15 GHz |
 |---|---|---|---|---|
-| core clock | 1.06 GHz at SS, 0.63 V, 100 C (and the 1.15 GHz grade's 0.869 ns) | setup WNS +17.2 ps at SS, +154.0 at TT, +221.5 at FF; TNS 0 | +91.2, +228.0, +295.5 ps; TNS 0 | +12.8, +218.0, +294.2 ps |
-| AXI4-Lite, fabric clocks | divided by two, synchronous; 1.0 GHz asynchronous | 1.738 ns and 1.000 ns, within the figures above | 1.886 ns and 1.000 ns | 1.886 ns and 1.000 ns |
-| hold | met at SS and FF | `func` +23.8, +14.7, +5.0 ps at SS, TT, FF; `shift` +22.7, +11.5, +2.0 ps | the same | `func` +23.0, +13.4, +3.7; `shift` +9.6, +6.2, +3.7 ps |
-| uncertainty and port budgets | setup 30 ps (core, fabric) and 60 ps (AXI4-Lite), hold 10 ps; pixel 380 ps, AXI4-Lite 1.0 ns, pass-through 500 ps | sign-off's constraint checks pass, no endpoint unconstrained; `core_clk` port skew 23.3 ps | the same | port skew 26.3 ps |
-| scan | shift at 100 MHz, full scan | `SCAN PASS`, 16 chains; `shift` setup +6,475.7 ps at SS | the same | `SCAN PASS`; +6,455.8 ps |
-| SLVT share | at most 25% of cells | 3.44% of 112,857 cells (30 RVT from the ECO) | the same | 3.0% of 112,111 (54 RVT) |
-| cells, cell area | about 48,000 (the locked limits plan 96,000) | 104,044 synthesized (run grade-1), 112,857 final; 17,090 um2 of standard cells | the same | 104,044; 112,111; 17,032 um2 |
-| outline, utilization | about 1.6:1, long side east-west, 54% | release 1.2's die 267.84 x 169.02 um (45,270 um2), macros and fences held (floorplan check); 53.9% of the core (17,090 + 6,320 um2 of 43,402) | the same | 53.8% |
+| core clock | 1.06 GHz at SS, 0.63 V, 100 C (and the 1.15 GHz grade's 0.869 ns) | setup WNS +11.0 ps at SS, +122.7 at TT, +174.3 at FF; TNS 0 | +85.0, +196.7, +248.3 ps; TNS 0 | +17.2, +154.0, +221.5 ps |
+| AXI4-Lite, fabric clocks | divided by two, synchronous; 1.0 GHz asynchronous | 1.738 ns and 1.000 ns, within the figures above | 1.886 ns and 1.000 ns | the same as release 1.4 |
+| hold | met at SS and FF | `func` +24.2, +12.6, +0.6 ps at SS, TT, FF; `shift` +14.6, +12.6, +0.6 ps | the same | `func` +23.8, +14.7, +5.0; `shift` +22.7, +11.5, +2.0 ps |
+| uncertainty and port budgets | setup 30 ps (core, fabric) and 60 ps (AXI4-Lite), hold 10 ps; pixel 380 ps, AXI4-Lite 1.0 ns, pass-through 500 ps | sign-off's constraint checks pass, no endpoint unconstrained; `core_clk` port skew 16.8 (37.6 in `shift`) ps | the same | port skew 23.3 ps |
+| scan | shift at 100 MHz, full scan | `SCAN PASS`, 16 chains; `shift` setup +6,484.1 ps at SS | the same | `SCAN PASS`; +6,475.7 ps |
+| SLVT share | at most 25% of cells | 3.59% of 112,821 cells (16 RVT and one SLVT from the ECO) | the same | 3.44% of 112,857 (30 RVT) |
+| cells, cell area | about 48,000 (the locked limits plan 96,000) | 103,789 synthesized (run layout-1.4), 112,821 final; 17,065 um2 of standard cells | the same | 104,044; 112,857; 17,090 um2 |
+| outline, utilization | about 1.6:1, long side east-west, 54% | release 1.2's die 267.84 x 169.02 um (45,270 um2), macros and fences held (floorplan check); 54.3% of the core with the macros and taps, as sign-off counts it | the same | 53.9% |
 | pins, layers | pixel in and AXI4-Lite west, out east, pass-through centered; signals M1 to M7, power M8 and M9 | the floorplan check passes; no signal above M7 | the same | the same |
-| workload power at TT | (for the drop) | 88.68 mW: clock 25.77, registers 19.42, combinational 13.97, macros 29.52, leakage 1.61 | 81.98 mW: 23.84, 17.96, 12.88, 27.30, 1.61 | 82.03 mW: 24.10, 18.00, 12.63, 27.30, 1.61 |
-| static IR drop | 3% per rail | 1.35% on VDD (9.42 mV), 1.23% on VSS | 1.24%, 1.14% | 1.17%, 1.05% |
-| frame time, 50 MP | under 55 ms (1.15 GHz grade: under 50 ms) | 48.92 ms (`frame_us_1150`) | 53.11 ms (`bench_frame_us`) | 53.11 ms |
+| workload power at TT | (for the drop) | 88.66 mW: clock 25.82, registers 19.42, combinational 13.89, macros 29.53, leakage 1.61 | 81.96 mW: 23.89, 17.96, 12.81, 27.30, 1.61 | 88.68 mW |
+| static IR drop | 3% per rail | 1.20% on VDD (8.39 mV), 1.29% on VSS (9.06 mV) | 1.10%, 1.19% | 1.35%, 1.23% |
+| frame time, 50 MP | under 55 ms (1.15 GHz grade: under 50 ms) | 48.92 ms (`frame_us_1150`) | 53.11 ms (`bench_frame_us`) | 48.92 ms |
 | latency | `7 * line_period + C`, `C` at most 200 | 3,784 cycles (`7 * 512 + 200`) | the same | the same |
-| routing | no overflow, DRC clean | global route without overflow (20.81%, run grade-2); 0 router violations after pass 7, 0 shorts and opens, 682,984 um | the same | 20.79%; 0; 681,995 um |
+| routing | no overflow, DRC clean | global route without overflow (20.72%, run layout-1.4); 0 router violations after pass 8, 0 shorts and opens, 680,366 um | the same | 20.81%; 0; 682,984 um |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers in judged rules on 92 of 459 windows; LVS clean | the same | the same |
-| clock tree | sign-off's clock limits | register clock pins at most 30.8 ps of slew at TT (limit 60); no pin over 50 um from its leaf, so the ECO moved none (run grade-2) | the same | 31.3 ps, one pin moved by the ECO |
+| clock tree | sign-off's clock limits | register clock pins at most 27.9 ps of slew at TT (limit 60), after the ECO moved `u_l1f.clear_q` from a tree net to a leaf (run signoff-1.4) | the same | 30.8 ps, no pin moved |
 | testbench, equivalence | all runs pass; netlists equal | 12 of 12 on RTL, 24 of 24 on the netlists; equiv and rtl pass | the same | the same |
-| mutants, coverage | 85% and 70% caught; 90% of lines and branches | 28 of 30 and 19 of 20 (survivors 14, 29, 104); 99.7% lines, 98.6% branches | the same | the same |
+| mutants, coverage | 85% and 70% caught; 90% of lines and branches | 28 of 30 and 19 of 20 (survivors 14, 29, 105); 99.7% lines, 99.0% branches | the same | 28 of 30 and 19 of 20; 99.7%, 98.6% |
 | four-state check | no control output unknown after reset | `XPROP PASS` | the same | the same |
-| hand-off views | abstract agrees with flat timing | within 6.4, 4.3 and 2.9 ps at SS, TT and FF (margin 10) | the same, on the 1.06 GHz views | 5.4, 2.7, 2.2 ps |
-| flow against sign-off | the flow closes to sign-off's figures | the flow's extraction equals sign-off's at every endpoint (run correlation); its global-route estimate reads setup 12 to 37 ps pessimistic | | 130 ps apart before the fix |
-| detailed route | | 1 h 59 min at 10 threads, peak 41.6 GB as the router counts it, 42.6 GB resident, no swap (run grade-2) | | 1 h 42 min, 40.3 GB (layout-1.2) |
-| release | sign-off passes on the release | `SIGNOFF PASS`, 29 checks, record 21 of 21 (run release-1.3) | `SIGNOFF PASS`, 29 checks, record 20 of 20 | `SIGNOFF PASS`, 29 checks (release-1.2) |
+| hand-off views | abstract agrees with flat timing | within 5.7, 3.8 and 2.7 ps at SS, TT and FF (margin 10) | the same, on the 1.06 GHz views | 6.4, 4.3, 2.9 ps |
+| flow against sign-off | the flow closes to sign-off's figures | the flow's extraction equals sign-off's at every endpoint (run correlation); its global-route estimate reads setup 12 to 37 ps pessimistic | | |
+| detailed route | | 1 h 44 min at 10 threads, peak 43.6 GB as the router counts it, 44.7 GB resident (run layout-1.4) | | 1 h 59 min, 41.6 GB (grade-2) |
+| release | sign-off passes on the release | started at `1b8820c`, not ended when this was written (run release-1.4) | the same | `SIGNOFF PASS`, 29 checks, record 21 of 21 (release-1.3) |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference (run withdrawn-macro) | | |
-| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `785b291`, both grades' early runs and the reset bench: `ci: 5 passed, 0 failed` in 7.7 minutes (flow branch 465 s) on an idle machine | | |
+| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `785b291`, both grades' early runs and the reset bench: `ci: 5 passed, 0 failed` in 7.7 minutes (flow branch 465 s) on an idle machine; `make function` (lock, design, bench, mutants, coverage) passed again with the new locked testbench at `80cc6cb`: mutants 28 of 30 and 19 of 20, coverage 99.7% of lines and 99.0% of branches | | |
 
 ## Tools
 
@@ -93,17 +87,16 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 Only a `SIGNOFF PASS` from `signoff run signoff/eaw.toml` (1.06 GHz) and
 `signoff run signoff/eaw_1150.toml` (1.15 GHz) is a sign-off.
-Detailed routing of release 1.3 peaks at 41.6 GB as the router counts it
-with its pinned 10 threads, 42.6 GB resident, and the machine's used memory
-at 42.3 GB, with no swap used (run grade-2).
+Detailed routing of release 1.4 peaks at 43.6 GB as the router counts it
+with its pinned 10 threads and 44.7 GB resident (run layout-1.4).
 `make signoff` therefore needs a machine of 48 GB; a swap file of 8 GB is
 advised as a margin, since the router's memory grows with the share of a
 pass done.
-The stages of release 1.3 took 13 minutes to placement, 8 for the tree,
-18 for global route and 2 hours 5 minutes for the detailed route, all at
-8 threads but the route (runs grade-1 and grade-2), and the ECO, the final
-stages and both sign-off runs with the views beside them 47 minutes in one
-call of make (run signoff-1.3).
+The stages of release 1.4 took 10 minutes to placement, 6 for the tree,
+16 for global route and 1 hour 44 minutes for the detailed route, all at
+8 threads but the route (run layout-1.4), and the ECO, the final stages
+and both sign-off runs with the views beside them 73 minutes in one call
+of make, about 25 of them in the ECO's route (run signoff-1.4).
 The design is flat, so the requirement of flat timing across a hierarchy
 does not apply.
 
