@@ -57,11 +57,11 @@ judged under both grades (run signoff-1.4 unless named).
 | core clock | 1.06 GHz at SS, 0.63 V, 100 C (and the 1.15 GHz grade's 0.869 ns) | setup WNS +11.0 ps at SS, +122.7 at TT, +174.3 at FF; TNS 0 | +85.0, +196.7, +248.3 ps; TNS 0 | +17.2, +154.0, +221.5 ps |
 | AXI4-Lite, fabric clocks | divided by two, synchronous; 1.0 GHz asynchronous | 1.738 ns and 1.000 ns, within the figures above | 1.886 ns and 1.000 ns | the same as release 1.4 |
 | hold | met at SS and FF | `func` +24.2, +12.6, +0.6 ps at SS, TT, FF; `shift` +14.6, +12.6, +0.6 ps | the same | `func` +23.8, +14.7, +5.0; `shift` +22.7, +11.5, +2.0 ps |
-| uncertainty and port budgets | setup 30 ps (core, fabric) and 60 ps (AXI4-Lite), hold 10 ps; pixel 380 ps, AXI4-Lite 1.0 ns, pass-through 500 ps | sign-off's constraint checks pass, no endpoint unconstrained; `core_clk` port skew 16.8 (37.6 in `shift`) ps | the same | port skew 23.3 ps |
+| uncertainty and port budgets | setup 30 ps (core, fabric) and 60 ps (AXI4-Lite), hold 10 ps; pixel 380 ps, AXI4-Lite 1.0 ns, pass-through 500 ps | sign-off's constraint checks pass, no endpoint unconstrained; `core_clk` port skew 37.6 ps in `shift`, 16.8 in `func` | the same | port skew 23.3 ps |
 | scan | shift at 100 MHz, full scan | `SCAN PASS`, 16 chains; `shift` setup +6,484.1 ps at SS | the same | `SCAN PASS`; +6,475.7 ps |
 | SLVT share | at most 25% of cells | 3.59% of 112,821 cells (16 RVT and one SLVT from the ECO) | the same | 3.44% of 112,857 (30 RVT) |
 | cells, cell area | about 48,000 (the locked limits plan 96,000) | 103,789 synthesized (run layout-1.4), 112,821 final; 17,065 um2 of standard cells | the same | 104,044; 112,857; 17,090 um2 |
-| outline, utilization | about 1.6:1, long side east-west, 54% | release 1.2's die 267.84 x 169.02 um (45,270 um2), macros and fences held (floorplan check); 54.3% of the core with the macros and taps, as sign-off counts it | the same | 53.9% |
+| outline, utilization | about 1.6:1, long side east-west, 54% | release 1.2's die 267.84 x 169.02 um (45,270 um2), macros and fences held (floorplan check); 53.9% of the core (17,065 + 6,320 um2 of 43,402) | the same | 53.9% |
 | pins, layers | pixel in and AXI4-Lite west, out east, pass-through centered; signals M1 to M7, power M8 and M9 | the floorplan check passes; no signal above M7 | the same | the same |
 | workload power at TT | (for the drop) | 88.66 mW: clock 25.82, registers 19.42, combinational 13.89, macros 29.53, leakage 1.61 | 81.96 mW: 23.89, 17.96, 12.81, 27.30, 1.61 | 88.68 mW |
 | static IR drop | 3% per rail | 1.20% on VDD (8.39 mV), 1.29% on VSS (9.06 mV) | 1.10%, 1.19% | 1.35%, 1.23% |
