@@ -22,7 +22,7 @@ Every figure below names the run that made it, and the run table in
      - run layout-1.4's route with the ECO of run signoff-1.4
      - signoff-1.4: ``SIGNOFF PASS``, 28 checks passed under each of
        ``signoff/eaw_1150.toml`` and ``signoff/eaw.toml``
-     - release-1.4: started, not ended when this was written
+     - release-1.4: ``SIGNOFF PASS`` under both, 29 checks passed each, record 21 of 21 and 20 of 20
      - signed off at 1.15 and 1.06 GHz, current
    * - 1.3
      - ``3d00f95``
@@ -79,7 +79,8 @@ hold swaps (run signoff-1.4).
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7`` at ``3113ec6``
 ended ``SIGNOFF PASS`` under both configurations (run signoff-1.4), and
 ``signoff run --release`` under both on the same database at ``1b8820c``
-was started and had not ended when this was written (run release-1.4).
+ended ``SIGNOFF PASS`` with 29 checks passed each, the record check among them
+(run release-1.4, 7 threads each, side by side, 35 minutes).
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,8 @@ reset-mends; the release notes give both).
 Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7` on run
 layout-1.4's route, ended `SIGNOFF PASS` with 28 checks passed under
 each configuration (run signoff-1.4), and `signoff run --release` under
-each was started at that commit and had not ended when this was written (run release-1.4).
+each ended `SIGNOFF PASS` with 29 checks, the record check among them (run
+release-1.4).
 Release 1.3 (`3d00f95`, run signoff-1.3) stays buildable from its own
 commit.
 The constraints take `core_clk`'s period from `EAW_CORE_PERIOD`, 869 ps
@@ -76,7 +77,7 @@ judged under both grades (run signoff-1.4 unless named).
 | hand-off views | abstract agrees with flat timing | within 5.7, 3.8 and 2.7 ps at SS, TT and FF (margin 10) | the same, on the 1.06 GHz views | 6.4, 4.3, 2.9 ps |
 | flow against sign-off | the flow closes to sign-off's figures | the flow's extraction equals sign-off's at every endpoint (run correlation); its global-route estimate reads setup 12 to 37 ps pessimistic | | |
 | detailed route | | 1 h 44 min at 10 threads, peak 43.6 GB as the router counts it, 44.7 GB resident (run layout-1.4) | | 1 h 59 min, 41.6 GB (grade-2) |
-| release | sign-off passes on the release | started at `1b8820c`, not ended when this was written (run release-1.4) | the same | `SIGNOFF PASS`, 29 checks, record 21 of 21 (release-1.3) |
+| release | sign-off passes on the release | `SIGNOFF PASS`, 29 checks, record 21 of 21 (run release-1.4) | `SIGNOFF PASS`, 29 checks, record 20 of 20 | `SIGNOFF PASS`, 29 checks, record 21 of 21 (release-1.3) |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference (run withdrawn-macro) | | |
 | CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `785b291`, both grades' early runs and the reset bench: `ci: 5 passed, 0 failed` in 7.7 minutes (flow branch 465 s) on an idle machine; `make function` (lock, design, bench, mutants, coverage) passed again with the new locked testbench at `80cc6cb`: mutants 28 of 30 and 19 of 20, coverage 99.7% of lines and 99.0% of branches | | |
 
