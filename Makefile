@@ -237,6 +237,12 @@ function:
 resets:
 	$(MAKE) --no-print-directory -C tests/resets
 
+# horizontal inverse update weights at a low gain; fails on this design
+# (tb/pending, horizontal_update_weights), so make ci leaves it out
+.PHONY: weights
+weights:
+	$(MAKE) --no-print-directory -C tests/weights
+
 # The model tests, the function checks (6 threads), the flow (8 threads) and
 # the reset bench (4 threads to build)
 # run side by side, each target's output shown whole when it ends.

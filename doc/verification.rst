@@ -357,6 +357,24 @@ and on the current RTL none.
 Its two configurations have the same shape, so a copy that took the width or
 height of one set and the rest of the other would pass sweep 1.
 
+Weight bench
+------------
+
+``tests/weights`` drives ``eaw`` at its ports with a luma step and a gain
+of 1/8 on the ``HL`` and ``HH`` bands of one level, three runs of one
+64 x 8 stripe.
+Each run must give the reference model's output with the forward's weights
+in the horizontal inverse update, the rule of the requirements, and the
+values that rule gives beside the step (1000, 1125 and 2000 in columns 20
+to 22 of run 1, 1000 in column 40 of runs 2 and 3).
+The design misses that rule (design review, DR-15), so ``make weights``
+fails on it: 40, 88 and 184 of the 512 samples of runs 1 to 3 differ, each
+by up to 31 codes, and column 20 of run 1 reads 969.
+It is not part of ``make ci`` and stands in ``tb/pending`` under
+``horizontal_update_weights``.
+On the RTL of run index-queues, which carries the forward's table indices
+to the inverse, it passes.
+
 Coverage
 --------
 

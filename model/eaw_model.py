@@ -240,14 +240,18 @@ def horizontal_forward(rows, table, shift, arith=WRAPPED):
     return _interleave(approx, detail, axis=1)
 
 
-def horizontal_inverse(hrows, table, shift, arith=WRAPPED):
+def horizontal_inverse(hrows, table, shift, arith=WRAPPED, hrows_raw=None):
     hrows = np.atleast_2d(hrows)
+    if hrows_raw is None:
+        hrows_raw = hrows
     s = arith.read(hrows[:, 0::2], False)
     d = arith.read(hrows[:, 1::2], True)
+    raw = arith.read(np.atleast_2d(hrows_raw)[:, 1::2], True)
 
-    # undo update
+    # undo update, weighed by the details of hrows_raw
     left = _previous(d)
-    r = ratio(weight(np.abs(left), table, shift), weight(np.abs(d), table, shift))
+    raw_left = _previous(raw)
+    r = ratio(weight(np.abs(raw_left), table, shift), weight(np.abs(raw), table, shift))
     even = arith.store(s - update_value(r, left, d))
 
     # undo predict
@@ -375,16 +379,22 @@ def apply_bands(bands, config, arith=WRAPPED):
     }
 
 
-def inverse(bands, ll3, config, raw_bands=None, arith=WRAPPED):
+def inverse(bands, ll3, config, raw_bands=None, arith=WRAPPED, raw_rows=None):
     """Rebuild the stripe from the bands after the band unit.
 
     raw_bands holds the unmodified bands of the forward transform, whose LH
     and HH details give the vertical update weights; without it the given
     bands stand in, which is exact only at unity gain and zero coring.
+    The horizontal update weighs the rebuilt details, as the design does.
+    raw_rows, the forward's horizontal rows of every level, makes it weigh
+    the forward's details instead, which is the rule of the requirements
+    that the design misses at gains other than unity (design review, DR-15).
     Returns the output stripe and the rebuilt rows of every level.
     """
     if raw_bands is None:
         raw_bands = bands
+    if raw_rows is None:
+        raw_rows = [None] * LEVELS
     ll = np.asarray(ll3, dtype=np.int64)
     levels = [None] * LEVELS
     for level in range(LEVELS, 0, -1):
@@ -392,7 +402,7 @@ def inverse(bands, ll3, config, raw_bands=None, arith=WRAPPED):
         approx, detail = join_bands(ll, bands[f"HL{level}"], bands[f"LH{level}"], bands[f"HH{level}"])
         _, detail_raw = join_bands(ll, raw_bands[f"HL{level}"], raw_bands[f"LH{level}"], raw_bands[f"HH{level}"])
         horizontal = vertical_inverse(approx, detail, detail_raw, table, shift, arith)
-        ll = horizontal_inverse(horizontal, table, shift, arith)
+        ll = horizontal_inverse(horizontal, table, shift, arith, raw_rows[level - 1])
         levels[level - 1] = {"approx": approx, "detail": detail, "horizontal": horizontal, "output": ll}
     return ll, levels
 
@@ -421,16 +431,22 @@ class Result:
         return sum(self.counts[name] for name in BAND_NAMES) + self.counts["LL3"]
 
 
-def run(stripe, config):
-    """Forward, band unit and inverse, with wrap flags of every coefficient."""
+def run(stripe, config, forward_weights=False):
+    """Forward, band unit and inverse, with wrap flags of every coefficient.
+
+    forward_weights gives the horizontal inverse update the forward's weights
+    (see inverse).
+    """
     stripe = np.asarray(stripe, dtype=np.int64)
     fwd = forward(stripe, config)
     modified = apply_bands(fwd.bands, config)
-    output, inverse_levels = inverse(modified, fwd.ll3, config, fwd.bands)
+    rows = [level["horizontal"] for level in fwd.levels] if forward_weights else None
+    output, inverse_levels = inverse(modified, fwd.ll3, config, fwd.bands, raw_rows=rows)
 
     exact = forward(stripe, config, UNBOUNDED)
     exact_modified = apply_bands(exact.bands, config, UNBOUNDED)
-    exact_output, _ = inverse(exact_modified, exact.ll3, config, exact.bands, UNBOUNDED)
+    rows = [level["horizontal"] for level in exact.levels] if forward_weights else None
+    exact_output, _ = inverse(exact_modified, exact.ll3, config, exact.bands, UNBOUNDED, rows)
 
     flags = {}
     for level, (words, values) in enumerate(zip(fwd.levels, exact.levels), 1):
@@ -446,14 +462,14 @@ def run(stripe, config):
     return Result(output, fwd, modified, inverse_levels, flags, counts)
 
 
-def eaw(stripe, config):
+def eaw(stripe, config, forward_weights=False):
     config.validate()
     stripe = np.asarray(stripe, dtype=np.int64)
     if stripe.shape != (config.height, config.width):
         raise ValueError(f"stripe shape {stripe.shape} does not match {config.height} x {config.width}")
     if stripe.min() < 0 or stripe.max() > MASK:
         raise ValueError("stripe samples must lie in 0 to 65535")
-    return run(stripe, config).output
+    return run(stripe, config, forward_weights).output
 
 
 # case files

@@ -413,6 +413,22 @@ class Transform(unittest.TestCase):
         again = eaw.Config.from_register_writes(config.register_writes())
         self.assertEqual(again, config)
 
+    def test_horizontal_update_weights_at_low_gain(self):
+        # with the forward's weights the inverse update keeps u = 0 beside the edge, and the
+        # design's rule, which weighs the rebuilt details, darkens columns 20 to 22 (DR-15)
+        table = [255 if entry <= 12 else 0 for entry in range(eaw.WEIGHT_DEPTH)]
+        gains = [128] * 9
+        gains[eaw.band_index("HL", 1)] = gains[eaw.band_index("HH", 1)] = 16
+        config = eaw.Config(64, 8, (4, 4, 4), [table] * 3, gains)
+        stripe = np.full((8, 64), 1000, dtype=np.int64)
+        stripe[:, 21:] = 2000
+        output = eaw.eaw(stripe, config, forward_weights=True)
+        self.assertTrue((output[:, 20:23] == [1000, 1125, 2000]).all())
+        self.assertTrue(np.array_equal(np.delete(output, 21, axis=1), np.delete(stripe, 21, axis=1)))
+        output = eaw.eaw(stripe, config)
+        self.assertTrue((output[:, 20:23] == [969, 1094, 1969]).all())
+        self.assertEqual(int(np.count_nonzero(output != stripe)), 40)
+
 
 if __name__ == "__main__":
     unittest.main()
