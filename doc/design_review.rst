@@ -164,15 +164,17 @@ Second round
        Rebuilding the unmodified H columns a second time does not fit the
        free words and slots of the stores in any form counted.
        Carrying the forward's 4-bit table index of every horizontal detail
-       to the inverse through a FIFO a level fits by count (run
-       update-weight-schemes: 158 of the 160 free words, level 1 split over
-       ``l1f`` and ``l23``, at a table depth of 16 or less) and is not
-       built.
+       to the inverse through a queue a level fits by count (run
+       update-weight-schemes) and passes ``tests/weights`` (run
+       index-queues), but its 160 words lie outside every region of the
+       stores and put weight data into the row stores, so the locked
+       testbench fails it.
        The inverse predicts of both directions weigh rebuilt even samples,
        as the specification defines them, so at gains other than unity
        their weights can also differ from the forward's; no case of it was
        measured.
-     - ``gains`` and ``edges`` runs against the model.
+     - ``gains`` and ``edges`` runs against the model; ``tests/weights``
+       against the requirements' rule (fails).
    * - DR-16
      - ``APPLY`` reaches units at different times on a pipelined bus, so
        one stripe is decomposed with one table and rebuilt with another;

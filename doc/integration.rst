@@ -483,7 +483,7 @@ rows ``high_contrast_wrap`` and ``horizontal_update_weights``).
 At unity gain and zero coring the rebuild is exact for any input, so both
 show only where software sets other gains or thresholds.
 The mend of DR-14 needs more store capacity than the nine macros hold, and
-a mend of DR-15 that fits them by count is not built (design review).
+the mends of DR-15 need words outside the stores' regions (design review).
 
 Coefficients are 16 bits and wrap.
 A level is free of wrap while the local contrast of the input stays at or

@@ -66,8 +66,8 @@ whose ready is high as ``core_rst_n`` falls is taken at the edge that ends
 that cycle and answered, where a master that sees the port late could
 complete a handshake that release 1.3 dropped (run reset-mends).
 The function is otherwise release 1.3's, and DR-14 and DR-15 stay open
-(design review; run update-weight-schemes gives a mend of DR-15 that fits
-the nine macros by count and is not built).
+(design review; the one mend of DR-15 that fits the nine macros by count
+needs words outside the stores' regions, run index-queues).
 
 ``make route ROUTE_CORES=10`` from an empty build folder took 2 hours 16
 minutes to the routed database, with no global-route overflow and no

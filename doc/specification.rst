@@ -139,6 +139,12 @@ Stripe boundaries).
 
 The horizontal inverse rebuilds ``x[2i] = s[i] - u`` for every ``i`` first,
 then ``x[2i+1] = d[i] + p``, with the same mirrored edges.
+Its details are those that the vertical inverse rebuilt from the bands
+after the band unit, and both its update weights and its predict weights
+come from them and from the rebuilt even samples.
+At a gain other than unity or a threshold other than zero the update can
+therefore select another neighbor than the forward update did, which the
+requirements do not allow (design review, DR-15, open).
 
 Vertical step
 ~~~~~~~~~~~~~

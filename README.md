@@ -41,7 +41,7 @@ These items stay open in `tb/pending`, and no check fails on them:
 
 - `cells_planned`: synthesis gives 103,789 cells (run layout-1.4), 2.2 times the requirements' first estimate of about 48,000, and the size check plans the locked limits' 96,000.
 - `high_contrast_wrap`: details wrap above the wrap-free local contrast (design review DR-14); coefficients that keep their true values do not fit the nine macros (run coefficient-range).
-- `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15); carrying the forward's 4-bit table indices through a FIFO a level fits the nine macros by count (158 of 160 free words, run update-weight-schemes) and is not built.
+- `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15). `make weights` fails on the design for it (40, 88 and 184 of 512 samples off by up to 31 codes) and is left out of `make ci`. The one mend that fits the nine macros by count, a queue of the forward's 4-bit table indices a level, was built and passes that bench, but its 160 words lie outside the stores' regions, and the locked testbench fails it (run index-queues).
 - `mutant_active_table_bit`: mutant 14 survives the locked testbench and is caught only by the differential comparison.
 
 The release history is in the Cusk-EAW release notes, and the classes of
