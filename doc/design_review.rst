@@ -169,10 +169,13 @@ Second round
        index-queues), but its 160 words lie outside every region of the
        stores and put weight data into the row stores, so the locked
        testbench fails it.
+       In ``workload`` the horizontal inverse update weighs 6,665 of
+       16,384 level-1 details otherwise than the forward (run
+       index-queues).
        The inverse predicts of both directions weigh rebuilt even samples,
        as the specification defines them, so at gains other than unity
-       their weights can also differ from the forward's; no case of it was
-       measured.
+       their weights differ from the forward's too (10,133 of the 16,384
+       horizontal ones at level 1 of ``workload``).
      - ``gains`` and ``edges`` runs against the model; ``tests/weights``
        against the requirements' rule (fails).
    * - DR-16

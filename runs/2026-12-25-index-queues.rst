@@ -92,6 +92,29 @@ That fault was not mended.
 each run; columns 20 to 22 of run 1 read 1000, 1125 and 2000) and fails on
 ``main`` (40, 88 and 184 samples off, by up to 31 codes).
 
+Weights in the cases
+--------------------
+
+``python3 scripts/weight_differences.py tests/cases/*/`` runs the model on
+every stripe and counts, for each level, the horizontal update weights of
+the inverse that differ from the forward's and the horizontal predict
+weights ``wb`` formed from rebuilt even samples that differ from those of
+the forward's even samples::
+
+   case, level, positions, update weights differing, predict weights differing
+   workload, 1, 16384, 6665, 10133
+   workload, 2, 4096, 2152, 1735
+   workload, 3, 1024, 92, 44
+   overlap, 1, 11776, 5658, 7475
+   narrow, 1, 6656, 3422, 3510
+   gains, 1, 4096, 34, 626
+   edges, 2, 768, 72, 203
+
+The cases at unity gain (``exact``, ``tiny``) give 0 in every column.
+At other gains the rebuilt samples differ from the input by intent, so a
+predict weight that differs is what the specification defines, while an
+update weight that differs is the fault of DR-15.
+
 Conclusion
 ----------
 

@@ -111,6 +111,7 @@ does not apply.
 | `make early` | `signoff run --early` on the placed database for both grades, `signoff/eaw.toml` into `build/early` and `signoff/eaw_1150.toml` into `build/early_1150`; CI's early run judges both as well |
 | `make views` | hand-off views of the final database, the 1.15 GHz grade's under `build/views` and, with `EAW_CORE_PERIOD=943 make views VIEWS_OUT=build/views_1060`, the 1.06 GHz grade's (`make signoff` writes both; see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run of both configurations on the one final database (`signoff/eaw.toml` into `build/signoff`, `signoff/eaw_1150.toml` into `build/signoff_1150`; `SIGNOFF_ARGS=--record` keeps their figures), the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check), and the hand-off views with their boundary check |
+| `make weights` | the weight bench (`tests/weights`), which fails on this design (pending row `horizontal_update_weights`) and is not part of `make ci` |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
 | `python3 scripts/store_tables.py` | regenerates the store slot tables |
 
@@ -128,6 +129,7 @@ does not apply.
 | `tests/scan/` | scan shift check of a placed or routed netlist in Icarus Verilog |
 | `tests/resets/` | reset bench: each reset asserted across the other domain's handshakes, judged at the ports (in CI) |
 | `tests/eco/` | check that the ECO swaps a cell only to a twin with the same routing shapes |
+| `tests/weights/` | weight bench: the horizontal inverse update at a low gain against the requirements' rule, judged at the ports (fails, DR-15) |
 | `tests/flight/` | count of the horizontal details of each level held between the forward and the inverse, run by hand |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
