@@ -10,7 +10,7 @@ HEIGHT ?= 256
 WIDTHS ?= 512 256 64
 
 VFLAGS := --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-          --output-split-cfuncs 0 -j 4 -I$(RTL)
+          --output-split-cfuncs 0 -j 4 -I$(RTL) -I$(ROOT)/tests/common
 
 PKGS := $(RTL)/eaw_pkg.sv $(RTL)/eaw_store_pkg.sv
 RTL_SOURCES := $(PKGS) $(filter-out $(PKGS),$(sort $(wildcard $(RTL)/*.sv)))

@@ -2,11 +2,7 @@
 
 module tb_flight;
 
-  localparam int CORE_PERIOD = 943;
-  localparam int CORE_HIGH = 471;
-  localparam int CORE_LOW = CORE_PERIOD - CORE_HIGH;
-  localparam int FAB_PERIOD = 1000;
-  localparam int DRIVE_DELAY = 100;
+  `include "eaw_ports.svh"
 
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_WIDTH = 12'h014;
@@ -16,58 +12,6 @@ module tb_flight;
   localparam int TABLE_ENTRIES = 16;
   localparam int ROW_KEY = 16384;
   localparam int DETAIL_KEY = 1 << 24;
-
-  // ports
-  logic core_clk;
-  logic core_rst_n;
-  logic axil_clk;
-  logic axil_rst_n;
-  logic fab_clk;
-
-  logic [15:0] s_axis_tdata;
-  logic s_axis_tvalid;
-  logic s_axis_tready;
-  logic s_axis_tuser;
-  logic s_axis_tlast;
-
-  logic [15:0] m_axis_tdata;
-  logic m_axis_tvalid;
-  logic m_axis_tready;
-  logic m_axis_tuser;
-  logic m_axis_tlast;
-
-  logic [11:0] s_axil_awaddr;
-  logic s_axil_awvalid;
-  logic s_axil_awready;
-  logic [31:0] s_axil_wdata;
-  logic [3:0] s_axil_wstrb;
-  logic s_axil_wvalid;
-  logic s_axil_wready;
-  logic [1:0] s_axil_bresp;
-  logic s_axil_bvalid;
-  logic s_axil_bready;
-  logic [11:0] s_axil_araddr;
-  logic s_axil_arvalid;
-  logic s_axil_arready;
-  logic [31:0] s_axil_rdata;
-  logic [1:0] s_axil_rresp;
-  logic s_axil_rvalid;
-  logic s_axil_rready;
-  logic irq;
-
-  logic scan_en;
-  logic test_mode;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
-
-  logic [255:0] pt_s_data;
-  logic [31:0] pt_s_ctrl;
-  logic [7:0] pt_s_credit;
-  logic [255:0] pt_n_data;
-  logic [31:0] pt_n_ctrl;
-  logic [7:0] pt_n_credit;
-
-  eaw dut (.*);
 
   // stripe shape
   int width;
@@ -252,11 +196,12 @@ module tb_flight;
     end
   endfunction
 
-  // everything that the coming core_clk edge takes
-  function automatic void observe(input bit axil_edge);
+  // everything that the coming core_clk edge takes; axil_clk rises with it
+  // when it is low
+  function automatic void monitor_edge();
     edge_count++;
 
-    if (axil_edge) begin
+    if (!axil_clk) begin
       if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1)
         aw_count++;
       if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1)
@@ -321,35 +266,9 @@ module tb_flight;
     settle_counts();
   endfunction
 
-  // clocks
-  // axil_clk rises with every second core_clk rise; the monitor runs 1 ps
-  // before each rise.
-  initial begin
-    core_clk = 1'b0;
-    axil_clk = 1'b0;
-    forever begin
-      #(CORE_LOW - 1);
-      observe(!axil_clk);
-      #1;
-      core_clk = 1'b1;
-      axil_clk = ~axil_clk;
-      #CORE_HIGH;
-      core_clk = 1'b0;
-    end
-  end
-
-  initial begin
-    fab_clk = 1'b0;
-    #370;
-    forever begin
-      fab_clk = 1'b1;
-      #(FAB_PERIOD / 2);
-      fab_clk = 1'b0;
-      #(FAB_PERIOD - FAB_PERIOD / 2);
-    end
-  end
-
   // AXI4-Lite master
+  // It acts on the handshakes counted at the ports, with no view delay, so
+  // its timing differs from the master of the other port-level benches.
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data);
     int aw_start;
     int w_start;
@@ -466,28 +385,7 @@ module tb_flight;
     longint limit;
     string rows_path;
 
-    core_rst_n = 1'b0;
-    axil_rst_n = 1'b0;
-    m_axis_tready = 1'b1;
-    s_axis_tvalid = 1'b0;
-    s_axis_tuser = 1'b0;
-    s_axis_tlast = 1'b0;
-    s_axis_tdata = 16'h0;
-    s_axil_awaddr = 12'h0;
-    s_axil_awvalid = 1'b0;
-    s_axil_wdata = 32'h0;
-    s_axil_wstrb = 4'h0;
-    s_axil_wvalid = 1'b0;
-    s_axil_bready = 1'b1;
-    s_axil_araddr = 12'h0;
-    s_axil_arvalid = 1'b0;
-    s_axil_rready = 1'b1;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 16'h0;
-    pt_s_data = 256'h0;
-    pt_s_ctrl = 32'h0;
-    pt_n_credit = 8'h0;
+    set_port_defaults();
 
     if (!$value$plusargs("width=%d", width))
       width = 512;
@@ -502,11 +400,7 @@ module tb_flight;
     $display("tb_flight: stripe %0d x %0d", width, height);
 
     // reset
-    repeat (8) @(posedge axil_clk);
-    #300;
-    core_rst_n = 1'b1;
-    axil_rst_n = 1'b1;
-    repeat (8) @(posedge axil_clk);
+    release_resets(8, 8);
 
     // shape, shifts and tables, with unity gains and zero thresholds from reset
     axil_write(ADDR_WIDTH, width);

@@ -2,22 +2,10 @@
 
 module tb_resets;
 
-  // clocks of the 1.06 GHz grade
-  localparam int CORE_PERIOD = 943;
-  localparam int CORE_HIGH = 471;
-  localparam int CORE_LOW = CORE_PERIOD - CORE_HIGH;
-  localparam int AXIL_PERIOD = 2 * CORE_PERIOD;
-  localparam int FAB_PERIOD = 1000;
+  `include "eaw_ports.svh"
 
-  // the master sees every slave output 1.0 ns late (port budget of s_axil_*)
-  localparam int VIEW_DELAY = 1000;
-  // and drives its own outputs this long after its clock edge
-  localparam int DRIVE_DELAY = 100;
   // sweep 2 finds the accept cycle this long after its first edge
   localparam int PROBE_DELAY = 200;
-
-  localparam int HANDSHAKE_BOUND = 64;  // axil cycles for a handshake in the master's view
-  localparam int RESPONSE_BOUND = 20;   // axil cycles from a handshake to its response
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -25,7 +13,6 @@ module tb_resets;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
   localparam logic [31:0] ID_VALUE = 32'h4541_5701;
-  localparam logic [1:0] OKAY = 2'd0;
 
   // stripe shape of both legal sets
   localparam int W = 64;
@@ -33,58 +20,6 @@ module tb_resets;
   localparam int N = W * H;
   localparam int STRIPE_BOUND = 3000;   // core cycles from offering a stripe to its last output
   localparam int MAX_OUT = 2048;
-
-  // ports
-  logic core_clk;
-  logic core_rst_n;
-  logic axil_clk;
-  logic axil_rst_n;
-  logic fab_clk;
-
-  logic [15:0] s_axis_tdata;
-  logic s_axis_tvalid;
-  logic s_axis_tready;
-  logic s_axis_tuser;
-  logic s_axis_tlast;
-
-  logic [15:0] m_axis_tdata;
-  logic m_axis_tvalid;
-  logic m_axis_tready;
-  logic m_axis_tuser;
-  logic m_axis_tlast;
-
-  logic [11:0] s_axil_awaddr;
-  logic s_axil_awvalid;
-  logic s_axil_awready;
-  logic [31:0] s_axil_wdata;
-  logic [3:0] s_axil_wstrb;
-  logic s_axil_wvalid;
-  logic s_axil_wready;
-  logic [1:0] s_axil_bresp;
-  logic s_axil_bvalid;
-  logic s_axil_bready;
-  logic [11:0] s_axil_araddr;
-  logic s_axil_arvalid;
-  logic s_axil_arready;
-  logic [31:0] s_axil_rdata;
-  logic [1:0] s_axil_rresp;
-  logic s_axil_rvalid;
-  logic s_axil_rready;
-  logic irq;
-
-  logic scan_en;
-  logic test_mode;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
-
-  logic [255:0] pt_s_data;
-  logic [31:0] pt_s_ctrl;
-  logic [7:0] pt_s_credit;
-  logic [255:0] pt_n_data;
-  logic [31:0] pt_n_ctrl;
-  logic [7:0] pt_n_credit;
-
-  eaw dut (.*);
 
   // data
 
@@ -101,83 +36,18 @@ module tb_resets;
   int points;
   bit verbose;
 
-  // pixel stream monitors, updated 1 ps before each core_clk rising edge
-  // with the values that the edge takes
-  int in_taken;
-  int out_count;
-  logic [15:0] out_data [MAX_OUT];
-  bit out_user [MAX_OUT];
-  bit out_last [MAX_OUT];
+  `include "pixel_stream.svh"
   longint stripe_end_edge;    // edge that took output sample out_target - 1, 0 until then
   int out_target;
 
-  // clocks
-
-  // One process drives both related clocks, so their common rising edges fall
-  // in one evaluation; axil_clk rises with every second core_clk rise.
-  initial begin
-    core_clk = 1'b0;
-    axil_clk = 1'b0;
-    forever begin
-      #(CORE_LOW - 1);
-      // handshakes that the coming rising edge completes, from settled values
-      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
-        in_taken++;
-      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-        if (out_count < MAX_OUT) begin
-          out_data[out_count] = m_axis_tdata;
-          out_user[out_count] = m_axis_tuser;
-          out_last[out_count] = m_axis_tlast;
-        end
-        out_count++;
-        if (out_count == out_target)
-          stripe_end_edge = $time + 1;
-      end
-      #1;
-      core_clk = 1'b1;
-      axil_clk = ~axil_clk;
-      #CORE_HIGH;
-      core_clk = 1'b0;
-    end
-  end
-
-  // asynchronous to both, with its own phase
-  initial begin
-    fab_clk = 1'b0;
-    #370;
-    forever begin
-      fab_clk = 1'b1;
-      #(FAB_PERIOD / 2);
-      fab_clk = 1'b0;
-      #(FAB_PERIOD - FAB_PERIOD / 2);
-    end
-  end
+  function automatic void monitor_edge();
+    if (record_streams() && out_count == out_target)
+      stripe_end_edge = $time + 1;
+  endfunction
 
   // AXI4-Lite master
 
-  // The master's view of each slave output is the output 1,000 ps earlier
-  // (transport delay). The master acts only at its rising edges, so the view
-  // at an edge is the output sampled VIEW_DELAY before that edge.
-  logic v_awready = 1'b0;
-  logic v_wready = 1'b0;
-  logic v_bvalid = 1'b0;
-  logic [1:0] v_bresp = 2'd0;
-  logic v_arready = 1'b0;
-  logic v_rvalid = 1'b0;
-  logic [31:0] v_rdata = 32'h0;
-  logic [1:0] v_rresp = 2'd0;
-
-  always @(posedge axil_clk) begin
-    #(AXIL_PERIOD - VIEW_DELAY);
-    v_awready = s_axil_awready;
-    v_wready = s_axil_wready;
-    v_bvalid = s_axil_bvalid;
-    v_bresp = s_axil_bresp;
-    v_arready = s_axil_arready;
-    v_rvalid = s_axil_rvalid;
-    v_rdata = s_axil_rdata;
-    v_rresp = s_axil_rresp;
-  end
+  `include "axil_master.svh"
 
   // responses the master takes (BREADY and RREADY are always high)
   int b_total;
@@ -188,106 +58,6 @@ module tb_resets;
     if (v_rvalid === 1'b1 && s_axil_rready)
       r_total++;
   end
-
-  // status: 0 answered, 1 never accepted in the master's view, 2 accepted but no response
-  task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp,
-                            output int status, output longint accept_edge, output int wait_cycles);
-    bit aw_done;
-    bit w_done;
-    int n;
-    resp = 2'bxx;
-    accept_edge = 0;
-    wait_cycles = 0;
-    @(posedge axil_clk);
-    #DRIVE_DELAY;
-    s_axil_awaddr = addr;
-    s_axil_awvalid = 1'b1;
-    s_axil_wdata = data;
-    s_axil_wstrb = 4'hF;
-    s_axil_wvalid = 1'b1;
-    aw_done = 1'b0;
-    w_done = 1'b0;
-    n = 0;
-    while (!(aw_done && w_done) && n < HANDSHAKE_BOUND) begin
-      @(posedge axil_clk);
-      n++;
-      if (s_axil_awvalid && v_awready === 1'b1)
-        aw_done = 1'b1;
-      if (s_axil_wvalid && v_wready === 1'b1)
-        w_done = 1'b1;
-      if (aw_done && w_done)
-        accept_edge = $time;
-      #DRIVE_DELAY;
-      if (aw_done)
-        s_axil_awvalid = 1'b0;
-      if (w_done)
-        s_axil_wvalid = 1'b0;
-    end
-    wait_cycles = n;
-    if (!(aw_done && w_done)) begin
-      s_axil_awvalid = 1'b0;
-      s_axil_wvalid = 1'b0;
-      status = 1;
-      return;
-    end
-    n = 0;
-    status = 2;
-    while (n < RESPONSE_BOUND) begin
-      @(posedge axil_clk);
-      n++;
-      if (v_bvalid === 1'b1) begin
-        resp = v_bresp;
-        status = 0;
-        break;
-      end
-    end
-    #DRIVE_DELAY;
-  endtask
-
-  task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
-                           output int status, output longint accept_edge, output int wait_cycles);
-    bit ar_done;
-    int n;
-    data = 32'hxxxx_xxxx;
-    resp = 2'bxx;
-    accept_edge = 0;
-    @(posedge axil_clk);
-    #DRIVE_DELAY;
-    s_axil_araddr = addr;
-    s_axil_arvalid = 1'b1;
-    ar_done = 1'b0;
-    n = 0;
-    while (!ar_done && n < HANDSHAKE_BOUND) begin
-      @(posedge axil_clk);
-      n++;
-      if (s_axil_arvalid && v_arready === 1'b1) begin
-        ar_done = 1'b1;
-        accept_edge = $time;
-      end
-      #DRIVE_DELAY;
-      if (ar_done)
-        s_axil_arvalid = 1'b0;
-    end
-    wait_cycles = n;
-    if (!ar_done) begin
-      s_axil_arvalid = 1'b0;
-      status = 1;
-      return;
-    end
-    n = 0;
-    status = 2;
-    while (n < RESPONSE_BOUND) begin
-      @(posedge axil_clk);
-      n++;
-      if (v_rvalid === 1'b1) begin
-        data = v_rdata;
-        resp = v_rresp;
-        status = 0;
-        break;
-      end
-    end
-    #DRIVE_DELAY;
-  endtask
 
   function automatic string status_text(input int status);
     case (status)
@@ -344,35 +114,8 @@ module tb_resets;
     core_rst_n = 1'b0;
     axil_rst_n = 1'b0;
     idle_inputs();
-    repeat (4) @(posedge axil_clk);
-    #300;
-    core_rst_n = 1'b1;
-    axil_rst_n = 1'b1;
-    repeat (6) @(posedge axil_clk);
+    release_resets(4, 6);
     #DRIVE_DELAY;
-  endtask
-
-  // offer one 64 x 8 stripe with TUSER on its first sample and TLAST on the
-  // last sample of each line, at full rate; stops after bound core cycles
-  task automatic send_stripe(input int bound, output int taken);
-    int start;
-    int cycles;
-    @(negedge core_clk);
-    start = in_taken;
-    taken = 0;
-    cycles = 0;
-    while (taken < N && cycles < bound) begin
-      s_axis_tvalid = 1'b1;
-      s_axis_tdata = in_data[taken];
-      s_axis_tuser = taken == 0;
-      s_axis_tlast = taken % W == W - 1;
-      @(negedge core_clk);
-      cycles++;
-      taken = in_taken - start;
-    end
-    s_axis_tvalid = 1'b0;
-    s_axis_tuser = 1'b0;
-    s_axis_tlast = 1'b0;
   endtask
 
   task automatic program_set(ref logic [43:0] writes [256], output string err);
@@ -506,7 +249,7 @@ module tb_resets;
         int start;
         start = in_taken;
         fork
-          send_stripe(STRIPE_BOUND, taken);
+          send_stripe(in_data, taken);
           begin
             string bsub;
             logic [31:0] ctrl;
@@ -581,7 +324,7 @@ module tb_resets;
     first = out_count;
     out_target = out_count + N;
     stripe_end_edge = 0;
-    send_stripe(STRIPE_BOUND, taken);
+    send_stripe(in_data, taken);
     n = 0;
     while (out_count < out_target && n < STRIPE_BOUND) begin
       @(negedge core_clk);
@@ -771,22 +514,7 @@ module tb_resets;
     int f2_points;
     longint started;
 
-    core_rst_n = 1'b0;
-    axil_rst_n = 1'b0;
-    m_axis_tready = 1'b1;
-    s_axil_awaddr = 12'h0;
-    s_axil_wdata = 32'h0;
-    s_axil_wstrb = 4'h0;
-    s_axil_araddr = 12'h0;
-    s_axil_bready = 1'b1;
-    s_axil_rready = 1'b1;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 16'h0;
-    pt_s_data = 256'h0;
-    pt_s_ctrl = 32'h0;
-    pt_n_credit = 8'h0;
-    idle_inputs();
+    set_port_defaults();
     in_taken = 0;
     out_count = 0;
     out_target = -1;

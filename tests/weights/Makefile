@@ -11,7 +11,7 @@ ARGS ?=
 # the unit benches' Verilator flags; function
 # splitting is off because the bench forks inside long tasks
 VFLAGS := --binary --timing --assert --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-          --output-split-cfuncs 0 -j 4 -I$(RTL)
+          --output-split-cfuncs 0 -j 4 -I$(RTL) -I$(ROOT)/tests/common
 
 # the packages first, then every other RTL file of the folder
 PKGS := $(RTL)/eaw_pkg.sv $(RTL)/eaw_store_pkg.sv

@@ -2,24 +2,12 @@
 
 module tb_weights;
 
-  // clocks of the 1.06 GHz grade
-  localparam int CORE_PERIOD = 943;
-  localparam int CORE_HIGH = 471;
-  localparam int CORE_LOW = CORE_PERIOD - CORE_HIGH;
-  localparam int AXIL_PERIOD = 2 * CORE_PERIOD;
-  localparam int FAB_PERIOD = 1000;
+  `include "eaw_ports.svh"
 
-  // the master sees every slave output 1.0 ns late (port budget of s_axil_*)
-  localparam int VIEW_DELAY = 1000;
-  localparam int DRIVE_DELAY = 100;
-
-  localparam int HANDSHAKE_BOUND = 64;  // axil cycles for a handshake in the master's view
-  localparam int RESPONSE_BOUND = 20;   // axil cycles from a handshake to its response
   localparam int APPLY_POLLS = 50;
 
   // register map
   localparam logic [11:0] ADDR_CTRL = 12'h004;
-  localparam logic [1:0] OKAY = 2'd0;
   localparam logic [43:0] END_OF_SET = 44'hFFF_0000_0000;
 
   // stripe of every run
@@ -35,221 +23,52 @@ module tb_weights;
   localparam logic [15:0] HIGH = 16'd2000;
   localparam logic [15:0] LEVEL1_STEP = 16'd1125;
 
-  // ports
-  logic core_clk;
-  logic core_rst_n;
-  logic axil_clk;
-  logic axil_rst_n;
-  logic fab_clk;
-
-  logic [15:0] s_axis_tdata;
-  logic s_axis_tvalid;
-  logic s_axis_tready;
-  logic s_axis_tuser;
-  logic s_axis_tlast;
-
-  logic [15:0] m_axis_tdata;
-  logic m_axis_tvalid;
-  logic m_axis_tready;
-  logic m_axis_tuser;
-  logic m_axis_tlast;
-
-  logic [11:0] s_axil_awaddr;
-  logic s_axil_awvalid;
-  logic s_axil_awready;
-  logic [31:0] s_axil_wdata;
-  logic [3:0] s_axil_wstrb;
-  logic s_axil_wvalid;
-  logic s_axil_wready;
-  logic [1:0] s_axil_bresp;
-  logic s_axil_bvalid;
-  logic s_axil_bready;
-  logic [11:0] s_axil_araddr;
-  logic s_axil_arvalid;
-  logic s_axil_arready;
-  logic [31:0] s_axil_rdata;
-  logic [1:0] s_axil_rresp;
-  logic s_axil_rvalid;
-  logic s_axil_rready;
-  logic irq;
-
-  logic scan_en;
-  logic test_mode;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
-
-  logic [255:0] pt_s_data;
-  logic [31:0] pt_s_ctrl;
-  logic [7:0] pt_s_credit;
-  logic [255:0] pt_n_data;
-  logic [31:0] pt_n_ctrl;
-  logic [7:0] pt_n_credit;
-
-  eaw dut (.*);
-
   // data
 
   string data_dir;
   logic [43:0] config_words [RUNS * 256];
   logic [15:0] expect_words [RUNS * N];
 
-  // pixel stream monitors, updated 1 ps before each core_clk rising edge
-  // with the values that the edge takes
-  int in_taken;
-  int out_count;
-  logic [15:0] out_data [MAX_OUT];
-  bit out_user [MAX_OUT];
-  bit out_last [MAX_OUT];
+  `include "pixel_stream.svh"
   int failures;
 
-  // clocks
-
-  // One process drives both related clocks, so their common rising edges fall
-  // in one evaluation; axil_clk rises with every second core_clk rise.
-  initial begin
-    core_clk = 1'b0;
-    axil_clk = 1'b0;
-    forever begin
-      #(CORE_LOW - 1);
-      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
-        in_taken++;
-      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-        if (out_count < MAX_OUT) begin
-          out_data[out_count] = m_axis_tdata;
-          out_user[out_count] = m_axis_tuser;
-          out_last[out_count] = m_axis_tlast;
-        end
-        out_count++;
-      end
-      #1;
-      core_clk = 1'b1;
-      axil_clk = ~axil_clk;
-      #CORE_HIGH;
-      core_clk = 1'b0;
-    end
-  end
-
-  initial begin
-    fab_clk = 1'b0;
-    #370;
-    forever begin
-      fab_clk = 1'b1;
-      #(FAB_PERIOD / 2);
-      fab_clk = 1'b0;
-      #(FAB_PERIOD - FAB_PERIOD / 2);
-    end
-  end
+  function automatic void monitor_edge();
+    void'(record_streams());
+  endfunction
 
   // AXI4-Lite master
 
-  // The master acts only at its rising edges, so its view of a slave output
-  // at an edge is that output sampled VIEW_DELAY before the edge.
-  logic v_awready = 1'b0;
-  logic v_wready = 1'b0;
-  logic v_bvalid = 1'b0;
-  logic [1:0] v_bresp = 2'd0;
-  logic v_arready = 1'b0;
-  logic v_rvalid = 1'b0;
-  logic [31:0] v_rdata = 32'h0;
-  logic [1:0] v_rresp = 2'd0;
-
-  always @(posedge axil_clk) begin
-    #(AXIL_PERIOD - VIEW_DELAY);
-    v_awready = s_axil_awready;
-    v_wready = s_axil_wready;
-    v_bvalid = s_axil_bvalid;
-    v_bresp = s_axil_bresp;
-    v_arready = s_axil_arready;
-    v_rvalid = s_axil_rvalid;
-    v_rdata = s_axil_rdata;
-    v_rresp = s_axil_rresp;
-  end
+  `include "axil_master.svh"
 
   // returns a complaint, or "" for a write answered OKAY
   task automatic write_ok(input logic [11:0] addr, input logic [31:0] data, output string err);
-    bit aw_done;
-    bit w_done;
-    int n;
+    logic [1:0] resp;
+    int status;
+    longint accept_edge;
+    int wait_cycles;
+    axil_write(addr, data, resp, status, accept_edge, wait_cycles);
     err = "";
-    @(posedge axil_clk);
-    #DRIVE_DELAY;
-    s_axil_awaddr = addr;
-    s_axil_awvalid = 1'b1;
-    s_axil_wdata = data;
-    s_axil_wstrb = 4'hF;
-    s_axil_wvalid = 1'b1;
-    aw_done = 1'b0;
-    w_done = 1'b0;
-    n = 0;
-    while (!(aw_done && w_done) && n < HANDSHAKE_BOUND) begin
-      @(posedge axil_clk);
-      n++;
-      if (s_axil_awvalid && v_awready === 1'b1)
-        aw_done = 1'b1;
-      if (s_axil_wvalid && v_wready === 1'b1)
-        w_done = 1'b1;
-      #DRIVE_DELAY;
-      if (aw_done)
-        s_axil_awvalid = 1'b0;
-      if (w_done)
-        s_axil_wvalid = 1'b0;
-    end
-    if (!(aw_done && w_done)) begin
-      s_axil_awvalid = 1'b0;
-      s_axil_wvalid = 1'b0;
+    if (status == 1)
       err = $sformatf("write 0x%03h not accepted within %0d axil cycles", addr, HANDSHAKE_BOUND);
-      return;
-    end
-    err = $sformatf("write 0x%03h got no response within %0d axil cycles", addr, RESPONSE_BOUND);
-    for (n = 0; n < RESPONSE_BOUND; n++) begin
-      @(posedge axil_clk);
-      if (v_bvalid === 1'b1) begin
-        err = "";
-        if (v_bresp !== OKAY)
-          err = $sformatf("write 0x%03h = 0x%08h answered %0d, not OKAY", addr, data, v_bresp);
-        break;
-      end
-    end
-    #DRIVE_DELAY;
+    else if (status == 2)
+      err = $sformatf("write 0x%03h got no response within %0d axil cycles", addr, RESPONSE_BOUND);
+    else if (resp !== OKAY)
+      err = $sformatf("write 0x%03h = 0x%08h answered %0d, not OKAY", addr, data, resp);
   endtask
 
   task automatic read_ok(input logic [11:0] addr, output logic [31:0] data, output string err);
-    bit ar_done;
-    int n;
+    logic [1:0] resp;
+    int status;
+    longint accept_edge;
+    int wait_cycles;
+    axil_read(addr, data, resp, status, accept_edge, wait_cycles);
     err = "";
-    data = 32'hxxxx_xxxx;
-    @(posedge axil_clk);
-    #DRIVE_DELAY;
-    s_axil_araddr = addr;
-    s_axil_arvalid = 1'b1;
-    ar_done = 1'b0;
-    n = 0;
-    while (!ar_done && n < HANDSHAKE_BOUND) begin
-      @(posedge axil_clk);
-      n++;
-      if (s_axil_arvalid && v_arready === 1'b1)
-        ar_done = 1'b1;
-      #DRIVE_DELAY;
-      if (ar_done)
-        s_axil_arvalid = 1'b0;
-    end
-    if (!ar_done) begin
-      s_axil_arvalid = 1'b0;
+    if (status == 1)
       err = $sformatf("read 0x%03h not accepted within %0d axil cycles", addr, HANDSHAKE_BOUND);
-      return;
-    end
-    err = $sformatf("read 0x%03h got no response within %0d axil cycles", addr, RESPONSE_BOUND);
-    for (n = 0; n < RESPONSE_BOUND; n++) begin
-      @(posedge axil_clk);
-      if (v_rvalid === 1'b1) begin
-        data = v_rdata;
-        err = "";
-        if (v_rresp !== OKAY)
-          err = $sformatf("read 0x%03h answered %0d, not OKAY", addr, v_rresp);
-        break;
-      end
-    end
-    #DRIVE_DELAY;
+    else if (status == 2)
+      err = $sformatf("read 0x%03h got no response within %0d axil cycles", addr, RESPONSE_BOUND);
+    else if (resp !== OKAY)
+      err = $sformatf("read 0x%03h answered %0d, not OKAY", addr, resp);
   endtask
 
   // configuration of one run, then APPLY until it reads 0
@@ -294,29 +113,6 @@ module tb_weights;
     return column == edge_column(run) - 1;
   endfunction
 
-  // one stripe with TUSER on its first sample and TLAST on the last sample
-  // of each line, at full rate
-  task automatic send_stripe(input int run, output int taken);
-    int start;
-    int cycles;
-    @(negedge core_clk);
-    start = in_taken;
-    taken = 0;
-    cycles = 0;
-    while (taken < N && cycles < STRIPE_BOUND) begin
-      s_axis_tvalid = 1'b1;
-      s_axis_tdata = input_sample(run, taken);
-      s_axis_tuser = taken == 0;
-      s_axis_tlast = taken % W == W - 1;
-      @(negedge core_clk);
-      cycles++;
-      taken = in_taken - start;
-    end
-    s_axis_tvalid = 1'b0;
-    s_axis_tuser = 1'b0;
-    s_axis_tlast = 1'b0;
-  endtask
-
   // one run, counted in failures if any check misses
   task automatic run_one(input int run);
     string err;
@@ -333,6 +129,7 @@ module tb_weights;
     int level;
     logic [15:0] value;
     logic [15:0] model;
+    logic [15:0] samples [N];
     string shown;
 
     level = run + 1;
@@ -345,8 +142,10 @@ module tb_weights;
       return;
     end
 
+    for (int i = 0; i < N; i++)
+      samples[i] = input_sample(run, i);
     first = out_count;
-    send_stripe(run, taken);
+    send_stripe(samples, taken);
     n = 0;
     while (out_count < first + N && n < STRIPE_BOUND) begin
       @(negedge core_clk);
@@ -414,28 +213,7 @@ module tb_weights;
   // main
 
   initial begin
-    core_rst_n = 1'b0;
-    axil_rst_n = 1'b0;
-    m_axis_tready = 1'b1;
-    s_axis_tvalid = 1'b0;
-    s_axis_tuser = 1'b0;
-    s_axis_tlast = 1'b0;
-    s_axis_tdata = 16'h0;
-    s_axil_awaddr = 12'h0;
-    s_axil_awvalid = 1'b0;
-    s_axil_wdata = 32'h0;
-    s_axil_wstrb = 4'h0;
-    s_axil_wvalid = 1'b0;
-    s_axil_araddr = 12'h0;
-    s_axil_arvalid = 1'b0;
-    s_axil_bready = 1'b1;
-    s_axil_rready = 1'b1;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = 16'h0;
-    pt_s_data = 256'h0;
-    pt_s_ctrl = 32'h0;
-    pt_n_credit = 8'h0;
+    set_port_defaults();
     in_taken = 0;
     out_count = 0;
     failures = 0;
@@ -461,12 +239,7 @@ module tb_weights;
 
     $display("tb_weights: core_clk %0d ps, axil_clk %0d ps, data %s", CORE_PERIOD, AXIL_PERIOD, data_dir);
 
-    // both resets released together between edges
-    repeat (4) @(posedge axil_clk);
-    #300;
-    core_rst_n = 1'b1;
-    axil_rst_n = 1'b1;
-    repeat (6) @(posedge axil_clk);
+    release_resets(4, 6);
     #DRIVE_DELAY;
 
     for (int run = 0; run < RUNS; run++)

@@ -129,6 +129,7 @@ does not apply.
 | `tests/scan/` | scan shift check of a placed or routed netlist in Icarus Verilog |
 | `tests/resets/` | reset bench: each reset asserted across the other domain's handshakes, judged at the ports (in CI) |
 | `tests/eco/` | check that the ECO swaps a cell only to a twin with the same routing shapes |
+| `tests/common/` | ports, clocks, AXI4-Lite master and pixel stream shared by the port-level benches |
 | `tests/weights/` | weight bench: the horizontal inverse update at a low gain against the requirements' rule, judged at the ports (fails, DR-15) |
 | `tests/flight/` | count of the horizontal details of each level held between the forward and the inverse, run by hand |
 | `constraints/` | SDC of the modes `func` and `shift` |
