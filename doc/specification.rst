@@ -63,8 +63,10 @@ Weights and ratio
 
 Each level has a table ``T_l`` of ``WEIGHT_DEPTH`` entries of 8 bits and a
 shift ``S_l`` (0 to 15).
-``WEIGHT_DEPTH`` is a parameter of ``eaw`` from 16 to 64, and the block is
-built with 16, the depth with the fewest cells (see Size).
+``WEIGHT_DEPTH`` is a parameter of ``eaw`` whose one legal value is 16.
+The inverse horizontal update takes the forward's table index of each
+detail from the free words of the stores, which hold 4-bit indices for
+every detail in flight but not the 5 or 6 bits of a deeper table.
 A magnitude ``m`` (0 to 65535) has the weight
 ``wt_l(m) = T_l[min(m >> S_l, WEIGHT_DEPTH - 1)]``.
 
@@ -140,11 +142,12 @@ Stripe boundaries).
 The horizontal inverse rebuilds ``x[2i] = s[i] - u`` for every ``i`` first,
 then ``x[2i+1] = d[i] + p``, with the same mirrored edges.
 Its details are those that the vertical inverse rebuilt from the bands
-after the band unit, and both its update weights and its predict weights
-come from them and from the rebuilt even samples.
-At a gain other than unity or a threshold other than zero the update can
-therefore select another neighbor than the forward update did, which the
-requirements do not allow (design review, DR-15, open).
+after the band unit.
+The update weights are those of the forward update, ``wt_l(|d[i-1]|)`` and
+``wt_l(|d[i]|)`` of the unmodified details, so the inverse update selects
+the same neighbor as the forward update at any gain.
+The predict weights come from the rebuilt even samples, which equal the
+forward's at unity gain and zero coring.
 
 Vertical step
 ~~~~~~~~~~~~~

@@ -385,10 +385,10 @@ def inverse(bands, ll3, config, raw_bands=None, arith=WRAPPED, raw_rows=None):
     raw_bands holds the unmodified bands of the forward transform, whose LH
     and HH details give the vertical update weights; without it the given
     bands stand in, which is exact only at unity gain and zero coring.
-    The horizontal update weighs the rebuilt details, as the design does.
-    raw_rows, the forward's horizontal rows of every level, makes it weigh
-    the forward's details instead, which is the rule of the requirements
-    that the design misses at gains other than unity (design review, DR-15).
+    raw_rows, the forward's horizontal rows of every level, gives the
+    horizontal update the weights of the forward's details, as the design
+    does; without it the update weighs the rebuilt details, which is exact
+    only at unity gain and zero coring.
     Returns the output stripe and the rebuilt rows of every level.
     """
     if raw_bands is None:
@@ -431,11 +431,11 @@ class Result:
         return sum(self.counts[name] for name in BAND_NAMES) + self.counts["LL3"]
 
 
-def run(stripe, config, forward_weights=False):
+def run(stripe, config, forward_weights=True):
     """Forward, band unit and inverse, with wrap flags of every coefficient.
 
-    forward_weights gives the horizontal inverse update the forward's weights
-    (see inverse).
+    forward_weights gives the horizontal inverse update the forward's weights,
+    as the design does; False weighs the rebuilt details (see inverse).
     """
     stripe = np.asarray(stripe, dtype=np.int64)
     fwd = forward(stripe, config)
@@ -462,7 +462,7 @@ def run(stripe, config, forward_weights=False):
     return Result(output, fwd, modified, inverse_levels, flags, counts)
 
 
-def eaw(stripe, config, forward_weights=False):
+def eaw(stripe, config, forward_weights=True):
     config.validate()
     stripe = np.asarray(stripe, dtype=np.int64)
     if stripe.shape != (config.height, config.width):

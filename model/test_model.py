@@ -73,14 +73,14 @@ def spec_horizontal(config, level, x):
     return [v for pair in zip(s, d) for v in pair]
 
 
-def spec_horizontal_inverse(config, level, h):
+def spec_horizontal_inverse(config, level, h, h_raw):
     n = len(h)
     wt = lambda m: spec_weight(config, level, m)
-    s, d = h[0::2], h[1::2]
+    s, d, d_raw = h[0::2], h[1::2], h_raw[1::2]
     x = [0] * (n + 1)
     for i in range(n // 2):
         da, db = d[max(i - 1, 0)], d[i]
-        r = spec_ratio(wt(abs(s16(da))), wt(abs(s16(db))))
+        r = spec_ratio(wt(abs(s16(d_raw[max(i - 1, 0)]))), wt(abs(s16(d_raw[i]))))
         x[2 * i] = (s[i] - spec_u(r, da, db)) % 65536
     x[n] = x[n - 2]
     for i in range(n // 2):
@@ -135,12 +135,12 @@ def spec_eaw(config, stripe):
             a, d = spec_vertical(config, level, [row[j] for row in h], j % 2 == 1)
             a_cols.append(a)
             d_cols.append(d)
-        saved.append((a_cols, d_cols))
+        saved.append((a_cols, d_cols, h))
         samples = [[a_cols[j][m] for j in range(0, columns, 2)] for m in range(len(a_cols[0]))]
 
     ll = samples
     for level in (3, 2, 1):
-        a_cols, d_cols = saved[level - 1]
+        a_cols, d_cols, h_raw = saved[level - 1]
         columns = len(a_cols)
         hl, lh, hh = (3 * (level - 1) + k for k in range(3))
         h_cols = []
@@ -154,7 +154,7 @@ def spec_eaw(config, stripe):
             d = [spec_band(v, config.gains[band], config.thresholds[band]) for v in d_cols[j]]
             h_cols.append(spec_vertical_inverse(config, level, a, d, d_cols[j], j % 2 == 1))
         rows = [[h_cols[j][i] for j in range(columns)] for i in range(len(h_cols[0]))]
-        ll = [spec_horizontal_inverse(config, level, row) for row in rows]
+        ll = [spec_horizontal_inverse(config, level, row, raw) for row, raw in zip(rows, h_raw)]
     return np.array(ll, dtype=np.int64)
 
 
@@ -414,21 +414,20 @@ class Transform(unittest.TestCase):
         self.assertEqual(again, config)
 
     def test_horizontal_update_weights_at_low_gain(self):
-        # with the forward's weights the inverse update keeps u = 0 beside the edge, and the
-        # design's rule, which weighs the rebuilt details, darkens columns 20 to 22 (DR-15)
+        # the inverse update weighs the forward's details, so u = 0 beside the edge; weighing the
+        # rebuilt details would darken columns 20 to 22
         table = [255 if entry <= 12 else 0 for entry in range(eaw.WEIGHT_DEPTH)]
         gains = [128] * 9
         gains[eaw.band_index("HL", 1)] = gains[eaw.band_index("HH", 1)] = 16
         config = eaw.Config(64, 8, (4, 4, 4), [table] * 3, gains)
         stripe = np.full((8, 64), 1000, dtype=np.int64)
         stripe[:, 21:] = 2000
-        output = eaw.eaw(stripe, config, forward_weights=True)
+        output = eaw.eaw(stripe, config)
         self.assertTrue((output[:, 20:23] == [1000, 1125, 2000]).all())
         self.assertTrue(np.array_equal(np.delete(output, 21, axis=1), np.delete(stripe, 21, axis=1)))
-        output = eaw.eaw(stripe, config)
+        output = eaw.eaw(stripe, config, forward_weights=False)
         self.assertTrue((output[:, 20:23] == [969, 1094, 1969]).all())
         self.assertEqual(int(np.count_nonzero(output != stripe)), 40)
-
 
 if __name__ == "__main__":
     unittest.main()

@@ -54,6 +54,13 @@ module eaw
   input  logic [7:0]   pt_n_credit
 );
 
+  // The detail-index queues carry 4-bit table indices in the stores' free
+  // words, which hold them at a table depth of 16 and at no other depth that
+  // the requirements accept, so the specification offers 16 alone.
+  if (WEIGHT_DEPTH != 16) begin : g_weight_depth
+    $fatal(1, "eaw: WEIGHT_DEPTH must be 16");
+  end
+
   // the strobe of output row o falls C0 ticks after line o + 7 starts, less each level's job delay
   localparam int C0 = 196;
   localparam int D1 = 30;
@@ -296,6 +303,9 @@ module eaw
   logic [WT_READERS-1:0][7:0] wt_rd_data;
   logic [WT_READERS-1:0] wt_rd_pop;
 
+  // forward detail indices of level 1
+  logic [15:0] x1_wr_data;
+
   // level-3 direct streams and rebuilt LL1
   logic ll1_valid;
   tok_t ll1_tok;
@@ -381,8 +391,14 @@ module eaw
     .lh1_wr_data(l1i_wr_data[L1I_LH1]),
     .lh1_rd_avail(l1i_rd_avail[L1I_RD_LH1_FWD]),
     .lh1_rd_data(l1i_rd_data[L1I_RD_LH1_FWD]),
-    .lh1_rd_pop(l1i_rd_pop[L1I_RD_LH1_FWD])
+    .lh1_rd_pop(l1i_rd_pop[L1I_RD_LH1_FWD]),
+    .x1a_wr_valid(l23_wr_valid[L23_X1A]),
+    .x1b_wr_valid(l1f_wr_valid[L1F_X1B]),
+    .x1_wr_data(x1_wr_data)
   );
+
+  assign l23_wr_data[L23_X1A] = x1_wr_data;
+  assign l1f_wr_data[L1F_X1B] = x1_wr_data;
 
   // level-2/3 forward
   eaw_fwd_l23 #(
@@ -455,7 +471,11 @@ module eaw
     .lh3_valid(lh3_valid),
     .lh3_tok(lh3_tok),
     .hh3_valid(hh3_valid),
-    .hh3_tok(hh3_tok)
+    .hh3_tok(hh3_tok),
+    .x2_wr_valid(wt_wr_valid[WT_X2]),
+    .x2_wr_data(wt_wr_data[WT_X2]),
+    .x3_wr_valid(l1f_wr_valid[L1F_X3]),
+    .x3_wr_data(l1f_wr_data[L1F_X3])
   );
 
   // level-2/3 inverse
@@ -537,6 +557,12 @@ module eaw
     .wi3_rd_avail(wt_rd_avail[WT_RD_WI3]),
     .wi3_rd_data(wt_rd_data[WT_RD_WI3]),
     .wi3_rd_pop(wt_rd_pop[WT_RD_WI3]),
+    .x2_rd_avail(wt_rd_avail[WT_RD_X2]),
+    .x2_rd_data(wt_rd_data[WT_RD_X2]),
+    .x2_rd_pop(wt_rd_pop[WT_RD_X2]),
+    .x3_rd_avail(l1f_rd_avail[L1F_RD_X3]),
+    .x3_rd_data(l1f_rd_data[L1F_RD_X3]),
+    .x3_rd_pop(l1f_rd_pop[L1F_RD_X3]),
     .ll1_valid(rebuilt_ll1_valid),
     .ll1_tok(rebuilt_ll1_tok)
   );
@@ -589,6 +615,12 @@ module eaw
     .wi1_rd_avail(wt_rd_avail[WT_RD_WI1]),
     .wi1_rd_data(wt_rd_data[WT_RD_WI1]),
     .wi1_rd_pop(wt_rd_pop[WT_RD_WI1]),
+    .x1a_rd_avail(l23_rd_avail[L23_RD_X1A]),
+    .x1a_rd_data(l23_rd_data[L23_RD_X1A]),
+    .x1a_rd_pop(l23_rd_pop[L23_RD_X1A]),
+    .x1b_rd_avail(l1f_rd_avail[L1F_RD_X1B]),
+    .x1b_rd_data(l1f_rd_data[L1F_RD_X1B]),
+    .x1b_rd_pop(l1f_rd_pop[L1F_RD_X1B]),
     .out_valid(out_valid),
     .out_data(out_data)
   );
@@ -609,6 +641,7 @@ module eaw
   assign l23_rd_start[L23_RD_R2_NEXT] = '0;
   assign l23_rd_start[L23_RD_R3_NEXT] = '0;
   assign l23_rd_start[L23_RD_Z3] = '0;
+  assign l23_rd_start[L23_RD_X1A] = '0;
 
   // pixel output
   eaw_stream_out u_stream_out (

@@ -21,6 +21,8 @@ module eaw_fwd_horizontal
   input  logic [7:0]                      lookup_w,
   output logic                            zero_level,
   input  logic [7:0]                      zero_w,
+  output logic                            index_valid,
+  output logic                            index_level,
 
   output logic                            col_valid,
   output logic                            col_level,
@@ -303,6 +305,18 @@ module eaw_fwd_horizontal
 
   assign lookup_q = in_tok.data;
   assign zero_level = slot_level;
+
+  // the lookup port holds each detail's table index for a tick after its
+  // magnitude, and the inverse update reads it back. the virtual row's
+  // indices are stored too and never read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      index_valid <= 1'b0;
+    end else begin
+      index_valid <= mag_valid;
+    end
+    index_level <= mag.level;
+  end
 
   // serializer: s[i] leaves at once, d[i] one slot of its level later
   logic                        approx_out;

@@ -50,8 +50,18 @@ module eaw_fwd_l1
   output logic [15:0]               lh1_wr_data,
   input  logic                      lh1_rd_avail,
   input  logic [15:0]               lh1_rd_data,
-  output logic                      lh1_rd_pop
+  output logic                      lh1_rd_pop,
+
+  output logic                      x1a_wr_valid,
+  output logic                      x1b_wr_valid,
+  output logic [15:0]               x1_wr_data
 );
+
+  localparam int INDEX_BITS = $clog2(WEIGHT_DEPTH);
+
+  if (INDEX_BITS > 4) begin : g_index_width
+    $fatal(1, "eaw_fwd_l1: a table index must fit four bits");
+  end
 
   // Reset opens the gate so that the synchronous clear reaches the valid bits.
   logic gclk;
@@ -80,6 +90,7 @@ module eaw_fwd_l1
   logic [15:0] lookup_q [PORTS];
   logic        lookup_level [PORTS];
   logic [7:0]  lookup_w [PORTS];
+  logic [INDEX_BITS-1:0] lookup_index [PORTS];
 
   eaw_weight #(.DEPTH(WEIGHT_DEPTH), .LEVELS(1), .PORTS(PORTS)) u_weight (
     .gclk        (gclk),
@@ -89,7 +100,8 @@ module eaw_fwd_l1
     .p        (lookup_p),
     .q        (lookup_q),
     .level    (lookup_level),
-    .w        (lookup_w)
+    .w        (lookup_w),
+    .index    (lookup_index)
   );
 
   // horizontal step
@@ -98,6 +110,7 @@ module eaw_fwd_l1
   logic        col_lcol;
   logic [3:0]  col_class;
   logic [15:0] col_data;
+  logic        index_valid;
 
   eaw_fwd_horizontal #(.LEVELS(1), .SLOT_TICKS(1)) u_horizontal (
     .clk         (gclk),
@@ -115,6 +128,8 @@ module eaw_fwd_l1
     .lookup_w    (lookup_w[0]),
     .zero_level  (lookup_level[1]),
     .zero_w      (lookup_w[1]),
+    .index_valid (index_valid),
+    .index_level (),
     .col_valid   (col_valid),
     .col_level   (col_level),
     .col_lcol    (col_lcol),
@@ -214,6 +229,41 @@ module eaw_fwd_l1
 
   assign hh1_wr_data = detail_out;
   assign lh1_wr_data = detail_out;
+
+  // detail indices for the inverse update, four a sample
+  // The queue is 120 words long and too big for either store, so it fills
+  // 64 words of x1a and then 56 of x1b in turn. Any 120 words in a row hold
+  // 64 and 56 of them, so neither part overflows while the queue does not.
+  localparam int X1A_SAMPLES = 256;
+  localparam int X1_SAMPLES = 480;
+
+  logic [1:0]  index_lane;
+  logic [11:0] index_pack;
+  logic [8:0]  index_sample;
+  logic [3:0]  index_new;
+  logic        index_push;
+
+  assign index_new = 4'(lookup_index[0]);
+  assign index_push = index_valid && index_lane == 2'd3;
+
+  always_ff @(posedge gclk) begin
+    if (rst || stripe_start) begin
+      index_lane <= '0;
+      index_sample <= '0;
+    end else if (index_valid) begin
+      index_lane <= index_lane + 2'd1;
+      if (index_push) begin
+        index_sample <= index_sample == 9'(X1_SAMPLES - 1) ? '0 : index_sample + 9'd1;
+      end
+    end
+    if (index_valid) begin
+      index_pack <= {index_new, index_pack[11:4]};
+    end
+  end
+
+  assign x1a_wr_valid = index_push && index_sample < 9'(X1A_SAMPLES);
+  assign x1b_wr_valid = index_push && index_sample >= 9'(X1A_SAMPLES);
+  assign x1_wr_data = {index_new, index_pack};
 
   // LL1 stream to level 2, with the virtual row after the last pair
   logic                take_ll;

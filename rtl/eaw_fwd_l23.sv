@@ -84,8 +84,19 @@ module eaw_fwd_l23
   output logic                        lh3_valid,
   output tok_t                        lh3_tok,
   output logic                        hh3_valid,
-  output tok_t                        hh3_tok
+  output tok_t                        hh3_tok,
+
+  output logic                        x2_wr_valid,
+  output logic [7:0]                  x2_wr_data,
+  output logic                        x3_wr_valid,
+  output logic [15:0]                 x3_wr_data
 );
+
+  localparam int INDEX_BITS = $clog2(WEIGHT_DEPTH);
+
+  if (INDEX_BITS > 4) begin : g_index_width
+    $fatal(1, "eaw_fwd_l23: a table index must fit four bits");
+  end
 
   // Reset opens the gate so that the synchronous clear reaches the valid bits.
   logic gclk;
@@ -114,6 +125,7 @@ module eaw_fwd_l23
   logic [15:0] lookup_q [PORTS];
   logic        lookup_level [PORTS];
   logic [7:0]  lookup_w [PORTS];
+  logic [INDEX_BITS-1:0] lookup_index [PORTS];
 
   eaw_weight #(.DEPTH(WEIGHT_DEPTH), .LEVELS(2), .PORTS(PORTS)) u_weight (
     .gclk        (gclk),
@@ -123,7 +135,8 @@ module eaw_fwd_l23
     .p        (lookup_p),
     .q        (lookup_q),
     .level    (lookup_level),
-    .w        (lookup_w)
+    .w        (lookup_w),
+    .index    (lookup_index)
   );
 
   // input queues, one token per level
@@ -183,6 +196,8 @@ module eaw_fwd_l23
   logic        col_lcol;
   logic [3:0]  col_class;
   logic [15:0] col_data;
+  logic        index_valid;
+  logic        index_level;
 
   eaw_fwd_horizontal #(.LEVELS(2), .SLOT_TICKS(2)) u_horizontal (
     .clk         (gclk),
@@ -200,6 +215,8 @@ module eaw_fwd_l23
     .lookup_w    (lookup_w[0]),
     .zero_level  (lookup_level[1]),
     .zero_w      (lookup_w[1]),
+    .index_valid (index_valid),
+    .index_level (index_level),
     .col_valid   (col_valid),
     .col_level   (col_level),
     .col_lcol    (col_lcol),
@@ -299,6 +316,93 @@ module eaw_fwd_l23
     .approx_row0    (approx_row0),
     .approx_data    (approx_data)
   );
+
+  // detail indices for the inverse update, two a weight-store sample at
+  // level 2 and four a line-store sample at level 3. A macro word holds 16
+  // indices, more than a row has at some widths (a level-3 row of a 64-wide
+  // stripe has 8), so each row's indices begin a word of their own: after
+  // the sample with a row's last index, pad samples fill the word on the
+  // next ticks, and the word goes to the store as soon as its row is done.
+  // Widths are multiples of 32, so a row ends on a sample's last lane.
+  localparam int DCOL_BITS = COL_BITS - 1;
+
+  logic [3:0]  index_new;
+  logic        index2_lane;
+  logic [3:0]  index2_pack;
+  logic [1:0]  index3_lane;
+  logic [11:0] index3_pack;
+  logic [DCOL_BITS-1:0] index2_col;
+  logic [DCOL_BITS-1:0] index3_col;
+  logic        index_row_end;
+  logic        index2_push;
+  logic        index3_push;
+  logic [2:0]  word2_lane;
+  logic [1:0]  word3_lane;
+  logic [2:0]  pad2;
+  logic [1:0]  pad3;
+
+  assign index_new = 4'(lookup_index[0]);
+  assign index_row_end = index_level ? index3_col == last3_col[COL_BITS-1:1]
+                                     : index2_col == last2_col[COL_BITS-1:1];
+  assign index2_push = index_valid && !index_level && index2_lane;
+  assign index3_push = index_valid && index_level && index3_lane == 2'd3;
+
+  always_ff @(posedge gclk) begin
+    if (rst || stripe_start) begin
+      index2_lane <= 1'b0;
+      index3_lane <= '0;
+      index2_col <= '0;
+      index3_col <= '0;
+      word2_lane <= '0;
+      word3_lane <= '0;
+      pad2 <= '0;
+      pad3 <= '0;
+    end else begin
+      if (index_valid) begin
+        if (index_level) begin
+          index3_lane <= index3_lane + 2'd1;
+          index3_col <= index_row_end ? '0 : index3_col + 1'b1;
+        end else begin
+          index2_lane <= !index2_lane;
+          index2_col <= index_row_end ? '0 : index2_col + 1'b1;
+        end
+      end
+      word2_lane <= word2_lane + 3'(x2_wr_valid);
+      word3_lane <= word3_lane + 2'(x3_wr_valid);
+      if (index2_push && index_row_end) begin
+        pad2 <= ~word2_lane;
+      end else if (pad2 != '0) begin
+        pad2 <= pad2 - 3'd1;
+      end
+      if (index3_push && index_row_end) begin
+        pad3 <= ~word3_lane;
+      end else if (pad3 != '0) begin
+        pad3 <= pad3 - 2'd1;
+      end
+    end
+    if (index_valid && !index_level) begin
+      index2_pack <= index_new;
+    end
+    if (index_valid && index_level) begin
+      index3_pack <= {index_new, index3_pack[11:4]};
+    end
+  end
+
+  assign x2_wr_valid = index2_push || pad2 != '0;
+  assign x2_wr_data = index2_push ? {index_new, index2_pack} : '0;
+  assign x3_wr_valid = index3_push || pad3 != '0;
+  assign x3_wr_data = index3_push ? {index_new, index3_pack} : '0;
+
+`ifndef SYNTHESIS
+  always @(posedge core_clk) begin
+    if (!rst && adv && !stripe_start) begin
+      assert (!(index_valid && index_row_end) || (index_level ? index3_lane == 2'd3 : index2_lane))
+        else $error("eaw_fwd_l23: a level %0d row ends inside a store sample", index_level + 2);
+      assert (!(index2_push && pad2 != '0) && !(index3_push && pad3 != '0))
+        else $error("eaw_fwd_l23: a detail index sample meets the pad of the row before");
+    end
+  end
+`endif
 
   // LL2 into the level-3 queue, with the virtual row after the last pair
   logic [COL_BITS-1:0] ll2_col;

@@ -49,6 +49,10 @@ module eaw_inv_datapath
   output logic [LW-1:0] weight_push_level,
   output logic [7:0] weight_push_data,
 
+  output logic index_pop,
+  output logic [LW-1:0] index_pop_level,
+  input  logic [3:0] index_data [LEVELS],
+
   output logic out_valid [LEVELS],
   output logic [15:0] out_data [LEVELS]
 );
@@ -109,7 +113,8 @@ module eaw_inv_datapath
     .p(lookup_p),
     .q(lookup_q),
     .level(lookup_level),
-    .w(lookup_weight)
+    .w(lookup_weight),
+    .index()
   );
 
   // entry register
@@ -415,6 +420,18 @@ module eaw_inv_datapath
     end
   end
 
+  // The update weighs each detail by the table index that the forward formed
+  // from the unmodified detail, because the band unit can move a modified
+  // detail into another weight.
+  logic [3:0] detail_index;
+
+  assign index_pop = row_ahead.valid && row_ahead.col_h;
+  assign index_pop_level = row_ahead.level;
+
+  always_ff @(posedge gclk) begin
+    detail_index <= index_data[row_ahead.level];
+  end
+
   // horizontal update, one op per detail column
   row_t split_ahead;
   row_t split_ctrl;
@@ -635,8 +652,8 @@ module eaw_inv_datapath
     end
   end
 
-  assign lookup_kind[3] = select_difference ? WK_DIFF_U : WK_MAG;
-  assign lookup_p[3] = {16{select_magnitude}} & row_value | {16{select_difference}} & gap_a;
+  assign lookup_kind[3] = select_difference ? WK_DIFF_U : WK_INDEX;
+  assign lookup_p[3] = {16{select_magnitude}} & 16'(detail_index) | {16{select_difference}} & gap_a;
   assign lookup_q[3] = {16{select_finish}} & gap_a | {16{select_new}} & gap_value;
   assign lookup_level[3] = horizontal_lookup_level;
 

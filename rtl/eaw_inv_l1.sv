@@ -58,6 +58,13 @@ module eaw_inv_l1
   input  logic [7:0] wi1_rd_data,
   output logic wi1_rd_pop,
 
+  input  logic x1a_rd_avail,
+  input  logic [15:0] x1a_rd_data,
+  output logic x1a_rd_pop,
+  input  logic x1b_rd_avail,
+  input  logic [15:0] x1b_rd_data,
+  output logic x1b_rd_pop,
+
   output logic out_valid,
   output logic [15:0] out_data
 );
@@ -194,6 +201,43 @@ module eaw_inv_l1
   logic out_valid_level [1];
   logic [15:0] out_data_level [1];
 
+  // forward detail indices, four a sample, 64 words from x1a and then 56
+  // from x1b in turn
+  localparam int X1A_SAMPLES = 256;
+  localparam int X1_SAMPLES = 480;
+
+  logic       index_pop;
+  logic [3:0] index_data [1];
+  logic [1:0] index_lane;
+  logic [8:0] index_sample;
+  logic       index_from_a;
+
+  assign index_from_a = index_sample < 9'(X1A_SAMPLES);
+  assign index_data[0] = index_from_a ? x1a_rd_data[4*index_lane +: 4] : x1b_rd_data[4*index_lane +: 4];
+  assign x1a_rd_pop = index_pop && index_lane == 2'd3 && index_from_a;
+  assign x1b_rd_pop = index_pop && index_lane == 2'd3 && !index_from_a;
+
+  always_ff @(posedge gclk) begin
+    if (rst || stripe_start) begin
+      index_lane <= '0;
+      index_sample <= '0;
+    end else if (index_pop) begin
+      index_lane <= index_lane + 2'd1;
+      if (index_lane == 2'd3) begin
+        index_sample <= index_sample == 9'(X1_SAMPLES - 1) ? '0 : index_sample + 9'd1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge core_clk) begin
+    if (!rst && adv) begin
+      assert (!index_pop || (index_from_a ? x1a_rd_avail : x1b_rd_avail))
+        else $error("eaw_inv_l1: detail index taken before the forward wrote it");
+    end
+  end
+`endif
+
   // L columns pass the band unit at unity gain and zero threshold, which
   // leaves every word unchanged
   eaw_inv_datapath #(
@@ -239,6 +283,9 @@ module eaw_inv_l1
     .weight_push(wi1_wr_valid),
     .weight_push_level(),
     .weight_push_data(wi1_wr_data),
+    .index_pop(index_pop),
+    .index_pop_level(),
+    .index_data(index_data),
     .out_valid(out_valid_level),
     .out_data(out_data_level)
   );

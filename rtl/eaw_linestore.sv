@@ -96,7 +96,7 @@ module eaw_linestore #(
     for (int c = 0; c < CHANNELS; c++) begin
       low = int'(CH_BASE[16*c +: 16]);
       high = low + int'(CH_WORDS[16*c +: 16]) / MACROS;
-      if (high > 256 || (int'(CH_WORDS[16*c +: 16]) & (int'(CH_WORDS[16*c +: 16]) - 1)) != 0) return 1'b1;
+      if (high > 256 || int'(CH_WORDS[16*c +: 16]) % MACROS != 0) return 1'b1;
       for (int d = 0; d < c; d++) begin
         if (low < int'(CH_BASE[16*d +: 16]) + int'(CH_WORDS[16*d +: 16]) / MACROS && int'(CH_BASE[16*d +: 16]) < high) return 1'b1;
       end
@@ -118,7 +118,7 @@ module eaw_linestore #(
   end
 
   if (region_clash()) begin : g_region_clash
-    $fatal(1, "eaw_linestore: channel regions overlap, leave the macro or are not a power of two");
+    $fatal(1, "eaw_linestore: channel regions overlap, leave the macro or split unevenly over the macros");
   end
 
   // clear level
@@ -301,9 +301,25 @@ module eaw_linestore #(
     assign wr_go[c] = pending != 2'd0 && slot_hit(slot_next, RATE, PHASE)
                       && (MACROS == 1 || slot_macro(slot_next, RATE, PHASE) == issued[0]);
     assign wr_macro[c] = MACROS > 1 && issued[0];
-    assign wr_addr[c] = 8'(BASE) + 8'(issued[MACROS-1 +: INDEX_BITS]);
-    assign wr_word[c] = word_q[issued[0]];
     assign wr_issued[c] = 16'(issued);
+
+    // a region of no power of two keeps its own row count
+    if ((WORDS & (WORDS - 1)) != 0) begin : g_row_count
+      logic [INDEX_BITS-1:0] row;
+
+      always_ff @(posedge tick_clk) begin
+        if (rst || clear_q) begin
+          row <= '0;
+        end else if (wr_go[c] && (MACROS == 1 || issued[0])) begin
+          row <= row == INDEX_BITS'(WORDS / MACROS - 1) ? '0 : row + 1'b1;
+        end
+      end
+
+      assign wr_addr[c] = 8'(BASE) + 8'(row);
+    end else begin : g_row_bits
+      assign wr_addr[c] = 8'(BASE) + 8'(issued[MACROS-1 +: INDEX_BITS]);
+    end
+    assign wr_word[c] = word_q[issued[0]];
 
     always_ff @(posedge tick_clk) begin
       if (rst || clear_q) begin
@@ -437,7 +453,31 @@ module eaw_linestore #(
     assign rd_go[r] = room && written && slot_hit(slot_next, RATE, PHASE)
                       && (MACROS == 1 || slot_macro(slot_next, RATE, PHASE) == fetch[0]);
     assign rd_macro[r] = MACROS > 1 && fetch[0];
-    assign rd_addr[r] = 8'(BASE) + 8'(fetch[MACROS-1 +: INDEX_BITS]);
+
+    if ((WORDS & (WORDS - 1)) != 0) begin : g_row_count
+      logic [INDEX_BITS-1:0] row;
+
+      always_ff @(posedge tick_clk) begin
+        if (rst || clear_q) begin
+          row <= '0;
+        end else if (rd_go[r] && (MACROS == 1 || fetch[0])) begin
+          row <= row == INDEX_BITS'(WORDS / MACROS - 1) ? '0 : row + 1'b1;
+        end
+      end
+
+      assign rd_addr[r] = 8'(BASE) + 8'(row);
+
+`ifndef SYNTHESIS
+      always @(posedge core_clk) begin
+        if (clear_q) begin
+          assert (rd_start[r] == '0)
+            else $error("eaw_linestore: reader %0d of a region of no power of two starts inside it", r);
+        end
+      end
+`endif
+    end else begin : g_row_bits
+      assign rd_addr[r] = 8'(BASE) + 8'(fetch[MACROS-1 +: INDEX_BITS]);
+    end
 
     always_comb begin
       for (int i = 0; i < DEPTH; i++) begin

@@ -12,6 +12,7 @@ package eaw_pkg;
   localparam logic [1:0] WK_DIFF_U = 2'd0;
   localparam logic [1:0] WK_DIFF_S = 2'd1;
   localparam logic [1:0] WK_MAG = 2'd2;
+  localparam logic [1:0] WK_INDEX = 2'd3;
 
   // band numbers
   localparam int BAND_HL1 = 0;

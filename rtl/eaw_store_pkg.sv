@@ -4,31 +4,35 @@ package eaw_store_pkg;
   // vectors hold one 16-bit field a channel or reader, index 0 in the lowest bits
 
   // level-1 forward lines
-  localparam int L1F_CHANNELS = 6;
-  localparam int L1F_READERS = 6;
+  localparam int L1F_CHANNELS = 8;
+  localparam int L1F_READERS = 8;
   localparam int L1F_E1 = 0;
   localparam int L1F_O1 = 1;
   localparam int L1F_E2 = 2;
   localparam int L1F_O2 = 3;
   localparam int L1F_E3 = 4;
   localparam int L1F_O3 = 5;
+  localparam int L1F_X1B = 6;
+  localparam int L1F_X3 = 7;
   localparam int L1F_RD_E1 = 0;
   localparam int L1F_RD_O1 = 1;
   localparam int L1F_RD_E2 = 2;
   localparam int L1F_RD_O2 = 3;
   localparam int L1F_RD_E3 = 4;
   localparam int L1F_RD_O3 = 5;
-  // channels O3, E3, O2, E2, O1, E1
-  localparam logic [6*16-1:0] L1F_CH_WORDS = {16'd32, 16'd32, 16'd64, 16'd64, 16'd128, 16'd128};
-  localparam logic [6*16-1:0] L1F_CH_BASE = {16'd208, 16'd192, 16'd160, 16'd128, 16'd64, 16'd0};
-  localparam logic [6*16-1:0] L1F_CH_ROW = {16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd1};
-  localparam logic [6*16-1:0] L1F_WR_RATE = {16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
-  localparam logic [6*16-1:0] L1F_WR_PHASE = {16'd5, 16'd4, 16'd1, 16'd0, 16'd2, 16'd7};
-  // readers O3, E3, O2, E2, O1, E1
-  localparam logic [6*16-1:0] L1F_RD_CHANNEL = {16'd5, 16'd4, 16'd3, 16'd2, 16'd1, 16'd0};
-  localparam logic [6*16-1:0] L1F_RD_RATE = {16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
-  localparam logic [6*16-1:0] L1F_RD_PHASE = {16'd21, 16'd12, 16'd9, 16'd8, 16'd3, 16'd6};
-  localparam logic [6-1:0] L1F_RD_DEEP = 6'b000010;
+  localparam int L1F_RD_X1B = 6;
+  localparam int L1F_RD_X3 = 7;
+  // channels X3, X1B, O3, E3, O2, E2, O1, E1
+  localparam logic [8*16-1:0] L1F_CH_WORDS = {16'd8, 16'd56, 16'd32, 16'd32, 16'd64, 16'd64, 16'd128, 16'd128};
+  localparam logic [8*16-1:0] L1F_CH_BASE = {16'd224, 16'd228, 16'd208, 16'd192, 16'd160, 16'd128, 16'd64, 16'd0};
+  localparam logic [8*16-1:0] L1F_CH_ROW = {16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd1};
+  localparam logic [8*16-1:0] L1F_WR_RATE = {16'd2, 16'd2, 16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
+  localparam logic [8*16-1:0] L1F_WR_PHASE = {16'd28, 16'd13, 16'd5, 16'd4, 16'd1, 16'd0, 16'd2, 16'd7};
+  // readers X3, X1B, O3, E3, O2, E2, O1, E1
+  localparam logic [8*16-1:0] L1F_RD_CHANNEL = {16'd7, 16'd6, 16'd5, 16'd4, 16'd3, 16'd2, 16'd1, 16'd0};
+  localparam logic [8*16-1:0] L1F_RD_RATE = {16'd2, 16'd2, 16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
+  localparam logic [8*16-1:0] L1F_RD_PHASE = {16'd29, 16'd20, 16'd21, 16'd12, 16'd9, 16'd8, 16'd3, 16'd6};
+  localparam logic [8-1:0] L1F_RD_DEEP = 8'b00000010;
 
   // level-1 detail delay
   localparam int L1D_CHANNELS = 2;
@@ -74,8 +78,8 @@ package eaw_store_pkg;
   localparam logic [5-1:0] L1I_RD_DEEP = 5'b00010;
 
   // level-2 and level-3 lines
-  localparam int L23_CHANNELS = 9;
-  localparam int L23_READERS = 13;
+  localparam int L23_CHANNELS = 10;
+  localparam int L23_READERS = 14;
   localparam int L23_HL2 = 0;
   localparam int L23_LH2 = 1;
   localparam int L23_HH2 = 2;
@@ -85,6 +89,7 @@ package eaw_store_pkg;
   localparam int L23_R2 = 6;
   localparam int L23_R3 = 7;
   localparam int L23_Z3 = 8;
+  localparam int L23_X1A = 9;
   localparam int L23_RD_HL2 = 0;
   localparam int L23_RD_LH2_INV = 1;
   localparam int L23_RD_LH2_FWD = 2;
@@ -98,43 +103,46 @@ package eaw_store_pkg;
   localparam int L23_RD_R3_REPLAY = 10;
   localparam int L23_RD_R3_NEXT = 11;
   localparam int L23_RD_Z3 = 12;
-  // channels Z3, R3, R2, P3, P2, F3, HH2, LH2, HL2
-  localparam logic [9*16-1:0] L23_CH_WORDS = {16'd32, 16'd32, 16'd64, 16'd32, 16'd64, 16'd32, 16'd64, 16'd64, 16'd64};
-  localparam logic [9*16-1:0] L23_CH_BASE = {16'd208, 16'd192, 16'd128, 16'd176, 16'd96, 16'd160, 16'd64, 16'd32, 16'd0};
-  localparam logic [9*16-1:0] L23_CH_ROW = {16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0};
-  localparam logic [9*16-1:0] L23_WR_RATE = {16'd2, 16'd2, 16'd1, 16'd2, 16'd1, 16'd2, 16'd2, 16'd2, 16'd2};
-  localparam logic [9*16-1:0] L23_WR_PHASE = {16'd12, 16'd11, 16'd1, 16'd7, 16'd0, 16'd6, 16'd5, 16'd4, 16'd3};
-  // readers Z3, R3_NEXT, R3_REPLAY, R2_NEXT, R2_REPLAY, P3, P2, F3, HH2_FWD, HH2_INV, LH2_FWD, LH2_INV, HL2
-  localparam logic [13*16-1:0] L23_RD_CHANNEL = {16'd8, 16'd7, 16'd7, 16'd6, 16'd6, 16'd5, 16'd4, 16'd3, 16'd2, 16'd2, 16'd1, 16'd1, 16'd0};
-  localparam logic [13*16-1:0] L23_RD_RATE = {16'd2, 16'd2, 16'd2, 16'd1, 16'd1, 16'd2, 16'd1, 16'd2, 16'd2, 16'd2, 16'd2, 16'd2, 16'd2};
-  localparam logic [13*16-1:0] L23_RD_PHASE = {16'd21, 16'd29, 16'd27, 16'd10, 16'd9, 16'd28, 16'd8, 16'd20, 16'd19, 16'd22, 16'd15, 16'd31, 16'd30};
-  localparam logic [13-1:0] L23_RD_DEEP = 13'b0000001001000;
+  localparam int L23_RD_X1A = 13;
+  // channels X1A, Z3, R3, R2, P3, P2, F3, HH2, LH2, HL2
+  localparam logic [10*16-1:0] L23_CH_WORDS = {16'd64, 16'd32, 16'd32, 16'd64, 16'd32, 16'd64, 16'd32, 16'd64, 16'd64, 16'd64};
+  localparam logic [10*16-1:0] L23_CH_BASE = {16'd224, 16'd208, 16'd192, 16'd128, 16'd176, 16'd96, 16'd160, 16'd64, 16'd32, 16'd0};
+  localparam logic [10*16-1:0] L23_CH_ROW = {16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0};
+  localparam logic [10*16-1:0] L23_WR_RATE = {16'd2, 16'd2, 16'd2, 16'd1, 16'd2, 16'd1, 16'd2, 16'd2, 16'd2, 16'd2};
+  localparam logic [10*16-1:0] L23_WR_PHASE = {16'd13, 16'd12, 16'd11, 16'd1, 16'd7, 16'd0, 16'd6, 16'd5, 16'd4, 16'd3};
+  // readers X1A, Z3, R3_NEXT, R3_REPLAY, R2_NEXT, R2_REPLAY, P3, P2, F3, HH2_FWD, HH2_INV, LH2_FWD, LH2_INV, HL2
+  localparam logic [14*16-1:0] L23_RD_CHANNEL = {16'd9, 16'd8, 16'd7, 16'd7, 16'd6, 16'd6, 16'd5, 16'd4, 16'd3, 16'd2, 16'd2, 16'd1, 16'd1, 16'd0};
+  localparam logic [14*16-1:0] L23_RD_RATE = {16'd2, 16'd2, 16'd2, 16'd2, 16'd1, 16'd1, 16'd2, 16'd1, 16'd2, 16'd2, 16'd2, 16'd2, 16'd2, 16'd2};
+  localparam logic [14*16-1:0] L23_RD_PHASE = {16'd14, 16'd21, 16'd29, 16'd27, 16'd10, 16'd9, 16'd28, 16'd8, 16'd20, 16'd19, 16'd22, 16'd15, 16'd31, 16'd30};
+  localparam logic [14-1:0] L23_RD_DEEP = 14'b00000001001000;
 
   // weight lines
-  localparam int WT_CHANNELS = 6;
-  localparam int WT_READERS = 6;
+  localparam int WT_CHANNELS = 7;
+  localparam int WT_READERS = 7;
   localparam int WT_WF1 = 0;
   localparam int WT_WI1 = 1;
   localparam int WT_WF2 = 2;
   localparam int WT_WI2 = 3;
   localparam int WT_WF3 = 4;
   localparam int WT_WI3 = 5;
+  localparam int WT_X2 = 6;
   localparam int WT_RD_WF1 = 0;
   localparam int WT_RD_WI1 = 1;
   localparam int WT_RD_WF2 = 2;
   localparam int WT_RD_WI2 = 3;
   localparam int WT_RD_WF3 = 4;
   localparam int WT_RD_WI3 = 5;
-  // channels WI3, WF3, WI2, WF2, WI1, WF1
-  localparam logic [6*16-1:0] WT_CH_WORDS = {16'd16, 16'd16, 16'd32, 16'd32, 16'd64, 16'd64};
-  localparam logic [6*16-1:0] WT_CH_BASE = {16'd208, 16'd192, 16'd160, 16'd128, 16'd64, 16'd0};
-  localparam logic [6*16-1:0] WT_CH_ROW = {16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0};
-  localparam logic [6*16-1:0] WT_WR_RATE = {16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
-  localparam logic [6*16-1:0] WT_WR_PHASE = {16'd13, 16'd12, 16'd5, 16'd4, 16'd1, 16'd0};
-  // readers WI3, WF3, WI2, WF2, WI1, WF1
-  localparam logic [6*16-1:0] WT_RD_CHANNEL = {16'd5, 16'd4, 16'd3, 16'd2, 16'd1, 16'd0};
-  localparam logic [6*16-1:0] WT_RD_RATE = {16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
-  localparam logic [6*16-1:0] WT_RD_PHASE = {16'd15, 16'd14, 16'd7, 16'd6, 16'd3, 16'd2};
-  localparam logic [6-1:0] WT_RD_DEEP = 6'b000000;
+  localparam int WT_RD_X2 = 6;
+  // channels X2, WI3, WF3, WI2, WF2, WI1, WF1
+  localparam logic [7*16-1:0] WT_CH_WORDS = {16'd32, 16'd16, 16'd16, 16'd32, 16'd32, 16'd64, 16'd64};
+  localparam logic [7*16-1:0] WT_CH_BASE = {16'd224, 16'd208, 16'd192, 16'd160, 16'd128, 16'd64, 16'd0};
+  localparam logic [7*16-1:0] WT_CH_ROW = {16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0};
+  localparam logic [7*16-1:0] WT_WR_RATE = {16'd2, 16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
+  localparam logic [7*16-1:0] WT_WR_PHASE = {16'd28, 16'd13, 16'd12, 16'd5, 16'd4, 16'd1, 16'd0};
+  // readers X2, WI3, WF3, WI2, WF2, WI1, WF1
+  localparam logic [7*16-1:0] WT_RD_CHANNEL = {16'd6, 16'd5, 16'd4, 16'd3, 16'd2, 16'd1, 16'd0};
+  localparam logic [7*16-1:0] WT_RD_RATE = {16'd2, 16'd2, 16'd2, 16'd1, 16'd1, 16'd0, 16'd0};
+  localparam logic [7*16-1:0] WT_RD_PHASE = {16'd29, 16'd15, 16'd14, 16'd7, 16'd6, 16'd3, 16'd2};
+  localparam logic [7-1:0] WT_RD_DEEP = 7'b1000000;
 
 endpackage

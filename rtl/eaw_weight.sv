@@ -10,7 +10,8 @@ module eaw_weight #(
   input  logic [15:0] p [PORTS],
   input  logic [15:0] q [PORTS],
   input  logic [(LEVELS>1 ? $clog2(LEVELS) : 1)-1:0] level [PORTS],
-  output logic [7:0] w [PORTS]
+  output logic [7:0] w [PORTS],
+  output logic [$clog2(DEPTH)-1:0] index [PORTS]
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -49,10 +50,13 @@ module eaw_weight #(
     assign scaled = magnitude >> shift;
     assign beyond = scaled > 16'(DEPTH - 1);
 
+    // an index kind carries a table index that the forward formed
     always_ff @(posedge gclk) begin
-      index_1 <= scaled[INDEX_W-1:0];
-      beyond_1 <= beyond;
+      index_1 <= kind[port] == eaw_pkg::WK_INDEX ? p[port][INDEX_W-1:0] : scaled[INDEX_W-1:0];
+      beyond_1 <= kind[port] != eaw_pkg::WK_INDEX && beyond;
     end
+
+    assign index[port] = beyond_1 ? INDEX_W'(DEPTH - 1) : index_1;
 
     // lookup in every level, then pick the level
     // slots from DEPTH up to the next power of two repeat the last entry.

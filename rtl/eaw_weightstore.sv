@@ -5,12 +5,12 @@ module eaw_weightstore (
   input  logic            adv,
   input  logic            idle,
 
-  input  logic [5:0]      wr_valid,
-  input  logic [5:0][7:0] wr_data,
+  input  logic [eaw_store_pkg::WT_CHANNELS-1:0]      wr_valid,
+  input  logic [eaw_store_pkg::WT_CHANNELS-1:0][7:0] wr_data,
 
-  output logic [5:0]      rd_avail,
-  output logic [5:0][7:0] rd_data,
-  input  logic [5:0]      rd_pop,
+  output logic [eaw_store_pkg::WT_READERS-1:0]       rd_avail,
+  output logic [eaw_store_pkg::WT_READERS-1:0][7:0]  rd_data,
+  input  logic [eaw_store_pkg::WT_READERS-1:0]       rd_pop,
 
   output logic            m_ce,
   output logic            m_we,

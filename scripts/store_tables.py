@@ -26,6 +26,8 @@ STORES = [
             ("O2", 256, 1, ["O2"], False),
             ("E3", 128, 2, ["E3"], False),
             ("O3", 128, 2, ["O3"], False),
+            ("X1B", 224, 2, ["X1B"], False),
+            ("X3", 32, 2, ["X3"], False),
         ],
     },
     {
@@ -64,6 +66,7 @@ STORES = [
             ("R2", 256, 1, ["R2_REPLAY", "R2_NEXT"], False),
             ("R3", 128, 2, ["R3_REPLAY", "R3_NEXT"], False),
             ("Z3", 128, 2, ["Z3"], False),
+            ("X1A", 256, 2, ["X1A"], False),
         ],
     },
     {
@@ -78,6 +81,7 @@ STORES = [
             ("WI2", 256, 1, ["WI2"], False),
             ("WF3", 128, 2, ["WF3"], False),
             ("WI3", 128, 2, ["WI3"], False),
+            ("X2", 256, 2, ["X2"], False),
         ],
     },
 ]
@@ -96,10 +100,14 @@ READER_PHASES = {
     "L23": {"HL2": 30, "LH2_INV": 31, "LH2_FWD": 15, "HH2_FWD": 19, "F3": 20, "R2_NEXT": 10,
             "R3_REPLAY": 27, "Z3": 21},
 }
+# queues of the forward's detail indices, placed in the slots left free
+QUEUES = {"X1A", "X1B", "X2", "X3"}
+
 DEEP = {
     "L1F": {"O1"},
     "L1I": {"LH1_FWD"},
     "L23": {"HH2_INV", "P2"},
+    "WT": {"X2"},
 }
 
 
@@ -134,11 +142,13 @@ def claims(store, port, phase):
 
 
 def assign_regions(store):
-    """Regions are packed largest first, so every base is aligned to its size."""
+    """Regions are packed largest first, so every base is aligned to its size.
+    The index queues follow in the words left over, a region whose size is
+    no power of two last."""
     words = {name: size * store["sample_bits"] // 64 for name, size, *_ in store["channels"]}
     base = {}
     top = 0
-    for name in sorted(words, key=lambda n: -words[n]):
+    for name in sorted(words, key=lambda n: (n in QUEUES, words[n] & (words[n] - 1) != 0, -words[n])):
         base[name] = top
         top += words[name] // store["macros"]
     if top > MACRO_WORDS:
@@ -155,10 +165,12 @@ def assign_phases(store):
     classes left over are split for the next rate."""
     macros = store["macros"]
     ports = []
+    queues = []
     for index, (name, _, rate, readers, _) in enumerate(store["channels"]):
-        ports.append(Port(f"{name} write", index, rate, True))
+        target = queues if name in QUEUES else ports
+        target.append(Port(f"{name} write", index, rate, True))
         for reader in readers:
-            ports.append(Port(f"{reader} read", index, rate, False))
+            target.append(Port(f"{reader} read", index, rate, False))
 
     free = list(range(lanes(store)))
     modulus = lanes(store)
@@ -229,7 +241,25 @@ def assign_phases(store):
             phase = READER_PHASES.get(store["name"], {}).get(port.name.removesuffix(" read"))
             if phase is not None:
                 port.phase = phase
-    return ports
+
+    # index queues take the first free phases once the others are placed
+    taken = {pair for port in ports for pair in claims(store, port, port.phase)}
+    written = {tick for port in ports if port.writer for tick, _ in claims(store, port, port.phase)}
+    for port in queues:
+        for phase in range(phases(store, port)):
+            pairs = claims(store, port, phase)
+            if any(pair in taken for pair in pairs):
+                continue
+            if port.writer and macros > 1 and any(tick in written for tick, _ in pairs):
+                continue
+            port.phase = phase
+            taken.update(pairs)
+            if port.writer:
+                written.update(tick for tick, _ in pairs)
+            break
+        else:
+            sys.exit(f"{store['name']}: no free phase for {port.name}")
+    return sorted(ports + queues, key=lambda port: (port.channel, not port.writer))
 
 
 def verify(store, ports):

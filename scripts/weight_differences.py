@@ -4,8 +4,10 @@
 The reference model runs each stripe of each case. For every level the
 horizontal update weight of each detail and the horizontal predict weight
 wb of each odd sample are formed once from the forward's values and once
-from the values that the inverse weighs (rebuilt details, rebuilt even
-samples), and the positions where the two differ are counted.
+from the inverse's rebuilt details and even samples, and the positions where
+the two differ are counted. The predict weighs the rebuilt even samples;
+the update weighs the forward's details, so its count is the number of
+weights that the band unit would move if the update weighed rebuilt ones.
 """
 
 import argparse
