@@ -272,6 +272,7 @@ module eaw
   logic [L1F_READERS-1:0] l1f_rd_avail;
   logic [L1F_READERS-1:0][15:0] l1f_rd_data;
   logic [L1F_READERS-1:0] l1f_rd_pop;
+  logic [L1F_READERS-1:0] l1f_rd_skip;
 
   // level-1 detail delay
   logic [L1D_CHANNELS-1:0] l1d_wr_valid;
@@ -302,6 +303,7 @@ module eaw
   logic [WT_READERS-1:0] wt_rd_avail;
   logic [WT_READERS-1:0][7:0] wt_rd_data;
   logic [WT_READERS-1:0] wt_rd_pop;
+  logic [WT_READERS-1:0] wt_rd_skip;
 
   // forward detail indices of level 1
   logic [15:0] x1_wr_data;
@@ -560,9 +562,11 @@ module eaw
     .x2_rd_avail(wt_rd_avail[WT_RD_X2]),
     .x2_rd_data(wt_rd_data[WT_RD_X2]),
     .x2_rd_pop(wt_rd_pop[WT_RD_X2]),
+    .x2_rd_skip(wt_rd_skip[WT_RD_X2]),
     .x3_rd_avail(l1f_rd_avail[L1F_RD_X3]),
     .x3_rd_data(l1f_rd_data[L1F_RD_X3]),
     .x3_rd_pop(l1f_rd_pop[L1F_RD_X3]),
+    .x3_rd_skip(l1f_rd_skip[L1F_RD_X3]),
     .ll1_valid(rebuilt_ll1_valid),
     .ll1_tok(rebuilt_ll1_tok)
   );
@@ -643,6 +647,19 @@ module eaw
   assign l23_rd_start[L23_RD_Z3] = '0;
   assign l23_rd_start[L23_RD_X1A] = '0;
 
+  // only the level-2 and level-3 index readers drop the rest of a word
+  for (genvar r = 0; r < L1F_READERS; r++) begin : g_l1f_skip
+    if (r != L1F_RD_X3) begin : g_none
+      assign l1f_rd_skip[r] = 1'b0;
+    end
+  end
+
+  for (genvar r = 0; r < WT_READERS; r++) begin : g_wt_skip
+    if (r != WT_RD_X2) begin : g_none
+      assign wt_rd_skip[r] = 1'b0;
+    end
+  end
+
   // pixel output
   eaw_stream_out u_stream_out (
     .clk(core_clk),
@@ -700,6 +717,7 @@ module eaw
     .rd_avail(l1f_rd_avail),
     .rd_data(l1f_rd_data),
     .rd_pop(l1f_rd_pop),
+    .rd_skip(l1f_rd_skip),
     .rd_start('0),
     .m0_ce(l1f_m0_ce),
     .m0_we(l1f_m0_we),
@@ -749,6 +767,7 @@ module eaw
     .rd_avail(l1d_rd_avail),
     .rd_data(l1d_rd_data),
     .rd_pop(l1d_rd_pop),
+    .rd_skip('0),
     .rd_start('0),
     .m0_ce(l1d_m0_ce),
     .m0_we(l1d_m0_we),
@@ -798,6 +817,7 @@ module eaw
     .rd_avail(l1i_rd_avail),
     .rd_data(l1i_rd_data),
     .rd_pop(l1i_rd_pop),
+    .rd_skip('0),
     .rd_start(l1i_rd_start),
     .m0_ce(l1i_m0_ce),
     .m0_we(l1i_m0_we),
@@ -846,6 +866,7 @@ module eaw
     .rd_avail(l23_rd_avail),
     .rd_data(l23_rd_data),
     .rd_pop(l23_rd_pop),
+    .rd_skip('0),
     .rd_start(l23_rd_start),
     .m0_ce(l23_m0_ce),
     .m0_we(l23_m0_we),
@@ -876,6 +897,7 @@ module eaw
     .rd_avail(wt_rd_avail),
     .rd_data(wt_rd_data),
     .rd_pop(wt_rd_pop),
+    .rd_skip(wt_rd_skip),
     .m_ce(wt_ce),
     .m_we(wt_we),
     .m_addr(wt_addr),

@@ -98,9 +98,11 @@ module eaw_inv_l23
   input  logic x2_rd_avail,
   input  logic [7:0] x2_rd_data,
   output logic x2_rd_pop,
+  output logic x2_rd_skip,
   input  logic x3_rd_avail,
   input  logic [15:0] x3_rd_data,
   output logic x3_rd_pop,
+  output logic x3_rd_skip,
 
   output logic ll1_valid,
   output tok_t ll1_tok
@@ -384,9 +386,9 @@ module eaw_inv_l23
   logic [15:0] out_data [2];
 
   // forward detail indices, two a sample at level 2 and four at level 3.
-  // Each row's indices begin a macro word of their own (eaw_fwd_l23): after
-  // the sample with a row's last index, the pad samples that fill its word
-  // are taken on the next ticks.
+  // Each row's indices begin a macro word of their own (eaw_fwd_l23), and
+  // the next row can follow in the next tick, so the pop of a row's last
+  // sample drops the pad samples after it.
   logic       index_pop;
   logic       index_pop_level;
   logic [3:0] index_data [2];
@@ -397,12 +399,6 @@ module eaw_inv_l23
   logic [7:0] last2_detail;
   logic [7:0] last3_detail;
   logic       index_row_end;
-  logic       index2_take;
-  logic       index3_take;
-  logic [2:0] word2_lane;
-  logic [1:0] word3_lane;
-  logic [2:0] skip2;
-  logic [1:0] skip3;
 
   always_ff @(posedge core_clk) begin
     last2_detail <= 8'((act_width >> 2) - 10'd1);
@@ -412,10 +408,10 @@ module eaw_inv_l23
   assign index_data[0] = x2_rd_data[4*index2_lane +: 4];
   assign index_data[1] = x3_rd_data[4*index3_lane +: 4];
   assign index_row_end = index_pop_level ? index3_col == last3_detail : index2_col == last2_detail;
-  assign index2_take = index_pop && !index_pop_level && index2_lane;
-  assign index3_take = index_pop && index_pop_level && index3_lane == 2'd3;
-  assign x2_rd_pop = index2_take || skip2 != '0;
-  assign x3_rd_pop = index3_take || skip3 != '0;
+  assign x2_rd_pop = index_pop && !index_pop_level && index2_lane;
+  assign x3_rd_pop = index_pop && index_pop_level && index3_lane == 2'd3;
+  assign x2_rd_skip = index_row_end;
+  assign x3_rd_skip = index_row_end;
 
   always_ff @(posedge gclk) begin
     if (rst || stripe_start) begin
@@ -423,31 +419,13 @@ module eaw_inv_l23
       index3_lane <= '0;
       index2_col <= '0;
       index3_col <= '0;
-      word2_lane <= '0;
-      word3_lane <= '0;
-      skip2 <= '0;
-      skip3 <= '0;
-    end else begin
-      if (index_pop) begin
-        if (index_pop_level) begin
-          index3_lane <= index3_lane + 2'd1;
-          index3_col <= index_row_end ? '0 : index3_col + 8'd1;
-        end else begin
-          index2_lane <= !index2_lane;
-          index2_col <= index_row_end ? '0 : index2_col + 8'd1;
-        end
-      end
-      word2_lane <= word2_lane + 3'(x2_rd_pop);
-      word3_lane <= word3_lane + 2'(x3_rd_pop);
-      if (index2_take && index_row_end) begin
-        skip2 <= ~word2_lane;
-      end else if (skip2 != '0) begin
-        skip2 <= skip2 - 3'd1;
-      end
-      if (index3_take && index_row_end) begin
-        skip3 <= ~word3_lane;
-      end else if (skip3 != '0) begin
-        skip3 <= skip3 - 2'd1;
+    end else if (index_pop) begin
+      if (index_pop_level) begin
+        index3_lane <= index3_lane + 2'd1;
+        index3_col <= index_row_end ? '0 : index3_col + 8'd1;
+      end else begin
+        index2_lane <= !index2_lane;
+        index2_col <= index_row_end ? '0 : index2_col + 8'd1;
       end
     end
   end
@@ -457,10 +435,6 @@ module eaw_inv_l23
     if (!rst && adv) begin
       assert (!index_pop || (index_pop_level ? x3_rd_avail : x2_rd_avail))
         else $error("eaw_inv_l23: level %0d detail index taken before the forward wrote it", index_pop_level + 2);
-      assert (!(index2_take && skip2 != '0) && !(index3_take && skip3 != '0))
-        else $error("eaw_inv_l23: a detail index sample taken among the pad of the row before");
-      assert ((skip2 == '0 || x2_rd_avail) && (skip3 == '0 || x3_rd_avail))
-        else $error("eaw_inv_l23: a pad sample taken before the forward wrote it");
       assert (!(index_pop && index_row_end) || (index_pop_level ? index3_lane == 2'd3 : index2_lane))
         else $error("eaw_inv_l23: a level %0d row ends inside a store sample", index_pop_level + 2);
     end

@@ -27,6 +27,7 @@ module eaw_linestore #(
   output logic [READERS-1:0]                   rd_avail,
   output logic [READERS-1:0][SAMPLE_BITS-1:0]  rd_data,
   input  logic [READERS-1:0]                   rd_pop,
+  input  logic [READERS-1:0]                   rd_skip,
   input  logic [READERS-1:0][9:0]              rd_start,
 
   output logic                                 m0_ce,
@@ -445,7 +446,8 @@ module eaw_linestore #(
     assign rd_avail[r] = state[head] == VALID;
     assign rd_data[r] = buffer[64*head + SAMPLE_BITS*lane +: SAMPLE_BITS];
 
-    assign word_done = rd_pop[r] && lane == LANE_BITS'(LANES - 1);
+    // a pop with rd_skip also drops the rest of its word
+    assign word_done = rd_pop[r] && (lane == LANE_BITS'(LANES - 1) || rd_skip[r]);
     assign room = count != 2'(DEPTH) || word_done;
     assign backlog = wr_issued[CHANNEL][PTR_BITS-1:0] - fetch;
     assign written = !backlog[PTR_BITS-1] && backlog != '0;
@@ -506,7 +508,7 @@ module eaw_linestore #(
         state <= {DEPTH{EMPTY}};
       end else begin
         fetch <= fetch + PTR_BITS'(rd_go[r]);
-        lane <= lane + LANE_BITS'(rd_pop[r]);
+        lane <= word_done ? '0 : lane + LANE_BITS'(rd_pop[r]);
         tail <= rd_go[r] ? (tail == 2'(DEPTH - 1) ? 2'd0 : tail + 2'd1) : tail;
         head <= word_done ? (head == 2'(DEPTH - 1) ? 2'd0 : head + 2'd1) : head;
         state <= state_d;

@@ -11,6 +11,7 @@ module eaw_weightstore (
   output logic [eaw_store_pkg::WT_READERS-1:0]       rd_avail,
   output logic [eaw_store_pkg::WT_READERS-1:0][7:0]  rd_data,
   input  logic [eaw_store_pkg::WT_READERS-1:0]       rd_pop,
+  input  logic [eaw_store_pkg::WT_READERS-1:0]       rd_skip,
 
   output logic            m_ce,
   output logic            m_we,
@@ -46,6 +47,7 @@ module eaw_weightstore (
     .rd_avail     (rd_avail),
     .rd_data      (rd_data),
     .rd_pop       (rd_pop),
+    .rd_skip      (rd_skip),
     .rd_start     ('0),
     .m0_ce        (m_ce),
     .m0_we        (m_we),
