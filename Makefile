@@ -237,22 +237,25 @@ function:
 resets:
 	$(MAKE) --no-print-directory -C tests/resets
 
-# horizontal inverse update weights at a low gain; fails on this design
-# (tb/pending, horizontal_update_weights), so make ci leaves it out
-.PHONY: weights
+# horizontal inverse update weights at a low gain
+.PHONY: weights widths
 weights:
 	$(MAKE) --no-print-directory -C tests/weights
 
+# stripes of many widths one after another, against the model
+widths:
+	$(MAKE) --no-print-directory -C tests/widths
+
 # The model tests, the function checks (6 threads), the flow (8 threads) and
-# the reset bench (4 threads to build)
+# the reset, weight and width benches (4 threads each to build)
 # run side by side, each target's output shown whole when it ends.
 .PHONY: flow-ci
 flow-ci:
 	bash .ci/flow.sh
 
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target model-test function flow-ci resets
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) --no-print-directory -j6 --output-sync=target model-test function flow-ci resets weights widths
+	@echo "ci: 7 passed, 0 failed"
 
 # hand-off views of the final database: GDS, LEF, netlists, and SPEF,
 # Liberty and constraints at each corner

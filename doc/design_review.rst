@@ -157,27 +157,20 @@ Second round
        1/8 turns details 8 and 1000 into 1 and 125, both weighted alike,
        and leaves a dark halo).
      - serious
-     - Fixed for the vertical update: weights from the unmodified details,
-       kept beside the modified ones, and unmodified previous details.
-       Open for the horizontal inverse update, whose details are rebuilt
-       from modified ``HL`` and ``HH``.
-       Rebuilding the unmodified H columns a second time does not fit the
-       free words and slots of the stores in any form counted.
-       Carrying the forward's 4-bit table index of every horizontal detail
-       to the inverse through a queue a level fits by count (run
-       update-weight-schemes) and passes ``tests/weights`` (run
-       index-queues), but its 160 words lie outside every region of the
-       stores and put weight data into the row stores, so the locked
-       testbench fails it.
-       In ``workload`` the horizontal inverse update weighs 6,665 of
-       16,384 level-1 details otherwise than the forward (run
-       index-queues).
+     - Fixed. The vertical update takes its weights from the unmodified
+       details, kept beside the modified ones, and unmodified previous
+       details.
+       The horizontal inverse update takes the forward's 4-bit table index
+       of every detail from a queue a level in the stores' free words and
+       looks its weight up by index (Cusk-EAW microarchitecture, Detail
+       indices), which holds at a ``WEIGHT_DEPTH`` of 16, the one depth
+       that the specification offers.
        The inverse predicts of both directions weigh rebuilt even samples,
        as the specification defines them, so at gains other than unity
-       their weights differ from the forward's too (10,133 of the 16,384
-       horizontal ones at level 1 of ``workload``).
+       their weights differ from the forward's.
      - ``gains`` and ``edges`` runs against the model; ``tests/weights``
-       against the requirements' rule (fails).
+       against the requirements' rule; ``tests/widths`` on stripes of many
+       widths in turn.
    * - DR-16
      - ``APPLY`` reaches units at different times on a pipelined bus, so
        one stripe is decomposed with one table and rebuilt with another;

@@ -478,12 +478,14 @@ on the macro view.
 Known limits of the function
 ----------------------------
 
-Two faults found by the design review stay open (DR-14 and DR-15, pending
-rows ``high_contrast_wrap`` and ``horizontal_update_weights``).
-At unity gain and zero coring the rebuild is exact for any input, so both
-show only where software sets other gains or thresholds.
-The mend of DR-14 needs more store capacity than the nine macros hold, and
-the mends of DR-15 need words outside the stores' regions (design review).
+One fault found by the design review stays open (DR-14, pending row
+``high_contrast_wrap``).
+At unity gain and zero coring the rebuild is exact for any input, so it
+shows only where software sets other gains or thresholds.
+Its mend needs more store capacity than the nine macros hold (design
+review).
+The block is built with weight tables of 16 entries, the one
+``WEIGHT_DEPTH`` that the specification offers (``PARAMS`` reads 16).
 
 Coefficients are 16 bits and wrap.
 A level is free of wrap while the local contrast of the input stays at or

@@ -132,6 +132,9 @@ Units see a store only through channel ports, as FIFOs of samples
      - ``rd_avail``, ``rd_data``, ``rd_pop``
      - ``rd_data`` is the oldest unread sample and is valid while
        ``rd_avail`` is high; ``rd_pop`` in a tick consumes it
+   * - reader skip
+     - ``rd_skip``
+     - a pop with ``rd_skip`` high also drops the rest of the sample's word
    * - reader start
      - ``rd_start``
      - sample offset at which the reader begins, taken while ``idle`` is high
@@ -240,9 +243,30 @@ Channels by store, with their rate class (samples a tick at the port):
      - the same unit
      - 1, 1/2, 1/4
      - 512, 256, 128 weights
+   * - ``l23``, ``l1f``
+     - ``X1A``, ``X1B``: level-1 detail indices, four a sample, 64 words
+       in ``l23`` and then 56 in ``l1f`` in turn
+     - fwd_l1
+     - inv_l1
+     - 1/4
+     - 256, 224
+   * - ``wt``
+     - ``X2``: level-2 detail indices, two a sample
+     - fwd_l23
+     - inv_l23
+     - 1/4
+     - 256
+   * - ``l1f``
+     - ``X3``: level-3 detail indices, four a sample
+     - fwd_l23
+     - inv_l23
+     - 1/4
+     - 32
 
 Sizes are whole rows at ``W = 512`` and cover the pipeline offset ``C`` up
 to 400 ticks in ``HH1``, ``LH1``, ``LH2`` and ``HH2``.
+The index queues ``X1A`` to ``X3`` take the words that the line and weight
+channels leave free (see Detail indices).
 A detail channel holds its band's rows in row order, each row in column
 order.
 
@@ -297,6 +321,10 @@ the top places, and the macros are clocked by ``core_clk``.
      - in
      - ``[READERS]``
      - reader ports
+   * - ``rd_skip``
+     - in
+     - ``[READERS]``
+     - with ``rd_pop``, drops the rest of the word after the popped sample
    * - ``rd_start``
      - in
      - ``[READERS][10]``
@@ -314,7 +342,7 @@ the top places, and the macros are clocked by ``core_clk``.
      - as macro 0
      - macro 1 (odd words)
 
-``eaw_weightstore`` has the same ports for its six channels with 8-bit
+``eaw_weightstore`` has the same ports for its seven channels with 8-bit
 data, no ``act_width`` or ``rd_start``, and one macro port set ``m_ce``,
 ``m_we``, ``m_addr``, ``m_wd``, ``m_rd``.
 Channel ``c`` is bit ``c`` of ``wr_valid`` and element ``c`` of ``wr_data``,
@@ -329,7 +357,7 @@ in the order of the channel table below, and reader ``r`` likewise.
      - readers, index 0 first
    * - ``u_l1f``
      - ``u_l1f_ram0``, ``u_l1f_ram1``
-     - ``E1``, ``O1``, ``E2``, ``O2``, ``E3``, ``O3``
+     - ``E1``, ``O1``, ``E2``, ``O2``, ``E3``, ``O3``, ``X1B``, ``X3``
      - one for each channel, in channel order
    * - ``u_l1d``
      - ``u_l1d_ram0``, ``u_l1d_ram1``
@@ -343,13 +371,13 @@ in the order of the channel table below, and reader ``r`` likewise.
    * - ``u_l23``
      - ``u_l23_ram0``, ``u_l23_ram1``
      - ``HL2``, ``LH2``, ``HH2``, ``F3``, ``P2``, ``P3``, ``R2``, ``R3``,
-       ``Z3``
+       ``Z3``, ``X1A``
      - ``HL2``, ``LH2`` inverse, ``LH2`` forward, ``HH2`` inverse, ``HH2``
        forward, ``F3``, ``P2``, ``P3``, ``R2`` replay, ``R2`` next pair,
-       ``R3`` replay, ``R3`` next pair, ``Z3``
+       ``R3`` replay, ``R3`` next pair, ``Z3``, ``X1A``
    * - ``u_wt``
      - ``u_wt_ram``
-     - ``WF1``, ``WI1``, ``WF2``, ``WI2``, ``WF3``, ``WI3``
+     - ``WF1``, ``WI1``, ``WF2``, ``WI2``, ``WF3``, ``WI3``, ``X2``
      - one for each channel, in channel order
 
 The package names every index (``L1I_R1``, ``L1I_RD_R1_NEXT``) and gives
@@ -363,7 +391,9 @@ Word ``k`` of a channel is held in macro ``k mod 2`` at address
 ``base + (k mod words) / 2``, so a channel has the same region in both
 macros of its pair.
 In the weight store word ``k`` is at ``base + (k mod words)``.
-Regions are placed largest first, which aligns every base to its size.
+Regions are placed largest first, which aligns every base to its size,
+except ``X1B``, whose 28 words a macro follow ``X3`` and whose writer and
+reader keep their own row count.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +403,8 @@ Regions are placed largest first, which aligns every base to its size.
      - used
    * - ``l1f``
      - ``E1`` 0-63, ``O1`` 64-127, ``E2`` 128-159, ``O2`` 160-191, ``E3``
-       192-207, ``O3`` 208-223
-     - 224 of 256
+       192-207, ``O3`` 208-223, ``X3`` 224-227, ``X1B`` 228-255
+     - 256 of 256
    * - ``l1d``
      - ``HL1`` 0-127, ``HH1`` 128-255
      - 256 of 256
@@ -384,12 +414,12 @@ Regions are placed largest first, which aligns every base to its size.
    * - ``l23``
      - ``HL2`` 0-31, ``LH2`` 32-63, ``HH2`` 64-95, ``P2`` 96-127, ``R2``
        128-159, ``F3`` 160-175, ``P3`` 176-191, ``R3`` 192-207, ``Z3``
-       208-223
-     - 224 of 256
+       208-223, ``X1A`` 224-255
+     - 256 of 256
    * - ``wt``
      - ``WF1`` 0-63, ``WI1`` 64-127, ``WF2`` 128-159, ``WI2`` 160-191,
-       ``WF3`` 192-207, ``WI3`` 208-223
-     - 224 of 256
+       ``WF3`` 192-207, ``WI3`` 208-223, ``X2`` 224-255
+     - 256 of 256
 
 Writers and readers
 ~~~~~~~~~~~~~~~~~~~
@@ -410,9 +440,9 @@ fourth sample, into a word register.
 A reader holds two words, the word in use and the next one.
 In a line store word ``k`` stands in the buffer of its macro, ``k mod 2``,
 so that the read data needs no select.
-Four readers (``O1``, ``LH1`` forward, ``HH2`` inverse and ``P2``, the
-``RD_DEEP`` vector of each store) pop faster than any free phase can serve
-two words and hold three words in a ring.
+Five readers (``O1``, ``LH1`` forward, ``HH2`` inverse, ``P2`` and ``X2``,
+the ``RD_DEEP`` vector of each store) pop faster than any free phase can
+serve two words and hold three words in a ring.
 A reader fetches a word at its first slot for the word's macro once it has
 room for the word and the word has been written, at the earliest in the
 slot after the write's slot.
@@ -520,10 +550,10 @@ from the same channel lists and placement that write ``eaw_store_pkg``, and
      - 0, 1
      - 8; 9
    * - ``l1f``
-     - ``E3``, ``O3``
+     - ``E3``, ``O3``, ``X1B``, ``X3``
      - 16
-     - 4, 5
-     - 12; 21
+     - 4, 5, 13, 28
+     - 12; 21; 20; 29
    * - ``l1d``
      - ``HL1``, ``HH1``
      - 8
@@ -560,10 +590,10 @@ from the same channel lists and placement that write ``eaw_store_pkg``, and
      - 1
      - 9, 10
    * - ``l23``
-     - ``R3``, ``Z3``
+     - ``R3``, ``Z3``, ``X1A``
      - 16
-     - 11, 12
-     - 27, 29; 21
+     - 11, 12, 13
+     - 27, 29; 21; 14
    * - ``wt``
      - ``WF1``, ``WI1``
      - 8
@@ -575,13 +605,13 @@ from the same channel lists and placement that write ``eaw_store_pkg``, and
      - 4, 5
      - 6; 7
    * - ``wt``
-     - ``WF3``, ``WI3``
+     - ``WF3``, ``WI3``, ``X2``
      - 32
-     - 12, 13
-     - 14; 15
+     - 12, 13, 28
+     - 14; 15; 29
 
-The line stores use 112 (``l1f``), 40 (``l1d``), 104 (``l1i``) and 108
-(``l23``) of their 128 macro slots in 64 ticks, and the weight store 56 of
+The line stores use 128 (``l1f``), 40 (``l1d``), 104 (``l1i``) and 116
+(``l23``) of their 128 macro slots in 64 ticks, and the weight store 60 of
 64.
 
 Inverse jobs
@@ -902,6 +932,43 @@ Levels 2 and 3 enter their columns in the ticks of their ``tick_phase``
 (0 or 2, and 1).
 Every later stage is at a fixed offset from the entry, so the two levels
 never meet in a lifting step, a band unit or a lookup port.
+
+Detail indices
+~~~~~~~~~~~~~~
+
+The horizontal inverse update weighs each detail with the weight that the
+forward update gave it, because the band unit can move a modified detail
+into another weight.
+The forward's lookup port holds the table index ``min(|d| >> S_l, 15)`` of
+each detail for a tick after the detail's magnitude lookup, and the forward
+unit packs the indices into samples of its level's queue: four in a 16-bit
+sample (``X1A``, ``X1B``, ``X3``) or two in an 8-bit sample (``X2``).
+The inverse datapath pops one index for each detail column and looks the
+weight up by index (lookup kind ``WK_INDEX``) on port 3, where the detail's
+magnitude would otherwise go.
+
+A macro word holds 16 indices, more than a level-3 row has below a width of
+128 and not a whole number of level-2 rows at widths of an odd multiple of
+32.
+Each level-2 and level-3 row therefore begins a word of its own.
+After the sample that holds a row's last index, the forward unit pushes pad
+samples on the following ticks until the word is full, so a row's word goes
+to the store as soon as the row is done.
+The inverse's next row can begin in the tick after a row ends, so the
+inverse unit pops a row's last sample with ``rd_skip``, which drops the
+pads with it.
+Both units assert that a row ends on a sample's last lane, and the forward
+unit that no index meets the pad of the row before.
+Level-1 rows fill whole words at every width.
+
+The level-1 queue is 120 words long and fits neither store, so its writer
+and reader take 64 words of ``X1A`` and then 56 of ``X1B`` in turn.
+Any 120 consecutive words hold 64 and 56 of them, so neither part
+overflows while the queue does not.
+The queues hold the details in flight at ``W = 512`` (1,880, 512 and 128 at
+levels 1, 2 and 3), and every width from 64 to 512 holds in the
+differential runs and in the width bench.
+Each reader asserts an index taken before the forward wrote it.
 
 Inputs by job kind
 ~~~~~~~~~~~~~~~~~~

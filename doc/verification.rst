@@ -363,17 +363,34 @@ Weight bench
 ``tests/weights`` drives ``eaw`` at its ports with a luma step and a gain
 of 1/8 on the ``HL`` and ``HH`` bands of one level, three runs of one
 64 x 8 stripe.
-Each run must give the reference model's output with the forward's weights
-in the horizontal inverse update, the rule of the requirements, and the
-values that rule gives beside the step (1000, 1125 and 2000 in columns 20
-to 22 of run 1, 1000 in column 40 of runs 2 and 3).
-The design misses that rule (design review, DR-15), so ``make weights``
-fails on it: 40, 88 and 184 of the 512 samples of runs 1 to 3 differ, each
-by up to 31 codes, and column 20 of run 1 reads 969.
-It is not part of ``make ci`` and stands in ``tb/pending`` under
-``horizontal_update_weights``.
-On the RTL of run index-queues, which carries the forward's table indices
-to the inverse, it passes.
+Each run must give the reference model's output, whose horizontal inverse
+update weighs the forward's details as the requirements ask, and the values
+that rule gives beside the step (1000, 1125 and 2000 in columns 20 to 22 of
+run 1, 1000 in column 40 of runs 2 and 3).
+``make ci`` runs it.
+It passes on the current RTL and fails on release 1.4's RTL (commit
+``1fac935``), which weighed the rebuilt details (design review, DR-15):
+there 40, 88 and 184 of the 512 samples of runs 1 to 3 differ, each by up
+to 31 codes, and column 20 of run 1 reads 969.
+
+Width bench
+-----------
+
+``tests/widths`` drives ``eaw`` at its ports with 36 stripes of widths 64
+to 512 and heights 8 to 32 in three sequences, wide and narrow in turn and
+every width once in a shuffled order, 30 of them with random tables and
+gains below unity, and two sequences with random output stalls and input
+gaps.
+Every output sample must equal the reference model's, with the stream's
+framing, and in the sequence at full rate every line must leave
+``7 * W + C`` cycles after its input with ``C`` at most 200.
+``make ci`` runs it (about 35 seconds with the build).
+It passes on the current RTL, and it fails on release 1.4's RTL (30 stripes
+differ), on the patch of run index-queues (a level-3 index taken before the
+forward wrote it, in the first narrow stripe after a wide one) and on the
+first version of the mend at commit ``272b2d1`` (3 stripes, the first index
+of a level-2 row read from a pad; run index-queue-mend).
+The README of ``tests/widths`` gives the sequences and the checks.
 
 Coverage
 --------
@@ -390,8 +407,8 @@ Differential comparison
 -----------------------
 
 A change of the RTL that must keep the function is compared at the ports
-with the RTL of commit ``1fac935`` (release 1.3's with the register file's
-reset changes) by ``tests/diff``, a
+with the RTL of commit ``a5e6ca0`` (release 1.4's with the mend of DR-15)
+by ``tests/diff``, a
 Verilator build of both designs under one top whose C++ bench feeds them the
 same random stimulus and compares every output port at every clock edge.
 The stimulus covers every legal stripe width, stripes of 6,144 and 8,192
@@ -408,6 +425,10 @@ Release 1.2's RTL was itself compared with release 1.1's in run area-rtl,
 and it was the reference from run lift-step-1150 until run reset-mends,
 which changed the register file's function and moved the reference to
 commit ``1fac935``.
+The mend of DR-15 changed the output at gains other than unity and moved
+it to commit ``a5e6ca0``, whose set of 39 runs against a copy of itself
+passed with the RTL's assertions active (346 stripes, 45.2 million cycles;
+run index-queue-mend).
 
 Open items
 ----------

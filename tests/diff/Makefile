@@ -1,6 +1,6 @@
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/diff
-RELEASE := 1fac935
+RELEASE := a5e6ca0
 MACRO := $(ROOT)/tb/models/fakeram_256x64.sv
 
 CANDIDATE ?= $(ROOT)/rtl

@@ -1,0 +1,3 @@
+BENCH := widths
+DATA := expect.hex
+include ../common/bench.mk
