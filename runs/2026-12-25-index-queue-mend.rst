@@ -93,7 +93,7 @@ Results
    * - ``make -C tests/diff all``, the RTL against a copy of itself
      - not run
      - 39 of 39 runs, 346 stripes, 45.2 million cycles, no assertion
-     - DIFFSELF
+     - 39 of 39 runs, 346 stripes, 45.2 million cycles, no assertion
 
 The width bench's figures for ``272b2d1`` come from the final version of
 the bench, whose second sequence runs every width at reduced gain; its

@@ -105,13 +105,13 @@ does not apply.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, the reset bench (`make resets`, `tests/resets`), and the flow through global placement with the early sign-off runs and the floorplan check (`.ci/run` calls it) |
+| `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, the reset, weight and width benches (`make resets`, `make weights`, `make widths`), and the flow through global placement with the early sign-off runs and the floorplan check (`.ci/run` calls it) |
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); the repair makes threshold swaps (LVT to SLVT for setup, to RVT for hold), which keep every wire, and moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock (`ECO_CLOCK_MOVES=0` leaves the moves out); `ECO_HOLD=1` adds hold buffers; the moved and added nets are routed while every other net holds its wire as fixed special shapes, and a check in a session of its own (`flow/eco/check.tcl`) reads the router's checker round each routed net and has the route tried again with any net that a marker pairs with a routed one |
 | `make early` | `signoff run --early` on the placed database for both grades, `signoff/eaw.toml` into `build/early` and `signoff/eaw_1150.toml` into `build/early_1150`; CI's early run judges both as well |
 | `make views` | hand-off views of the final database, the 1.15 GHz grade's under `build/views` and, with `EAW_CORE_PERIOD=943 make views VIEWS_OUT=build/views_1060`, the 1.06 GHz grade's (`make signoff` writes both; see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run of both configurations on the one final database (`signoff/eaw.toml` into `build/signoff`, `signoff/eaw_1150.toml` into `build/signoff_1150`; `SIGNOFF_ARGS=--record` keeps their figures), the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check), and the hand-off views with their boundary check |
-| `make weights` | the weight bench (`tests/weights`), which fails on this design (pending row `horizontal_update_weights`) and is not part of `make ci` |
+| `make weights`, `make widths` | the weight bench (`tests/weights`) and the width bench (`tests/widths`), both part of `make ci` |
 | `python3 tests/cases/gen_cases.py` | regenerates the test cases from the reference model |
 | `python3 scripts/store_tables.py` | regenerates the store slot tables |
 
@@ -124,13 +124,14 @@ does not apply.
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | generated test cases and their generator |
 | `tests/unit/` | unit benches of the leaf modules and units |
-| `tests/diff/` | differential comparison with release 1.2's RTL at the ports, run by hand |
+| `tests/diff/` | differential comparison with the RTL of commit `a5e6ca0` at the ports, run by hand |
 | `tests/xprop/` | four-state check of a netlist in Icarus Verilog |
 | `tests/scan/` | scan shift check of a placed or routed netlist in Icarus Verilog |
 | `tests/resets/` | reset bench: each reset asserted across the other domain's handshakes, judged at the ports (in CI) |
 | `tests/eco/` | check that the ECO swaps a cell only to a twin with the same routing shapes |
 | `tests/common/` | ports, clocks, AXI4-Lite master and pixel stream shared by the port-level benches |
-| `tests/weights/` | weight bench: the horizontal inverse update at a low gain against the requirements' rule, judged at the ports (fails, DR-15) |
+| `tests/weights/` | weight bench: the horizontal inverse update at a low gain against the requirements' rule, judged at the ports (in CI) |
+| `tests/widths/` | width bench: 36 stripes of every width in turn, with stalls, against the model at the ports (in CI) |
 | `tests/flight/` | count of the horizontal details of each level held between the forward and the inverse, run by hand |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
