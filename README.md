@@ -19,21 +19,16 @@ drawn.*
 
 ## Status
 
-Release 1.4, commit `1b8820c`, is the signed-off release: one layout of
-the RTL here signed off at 1.06 GHz (`signoff/eaw.toml`) and at 1.15 GHz
-(`signoff/eaw_1150.toml`) on release 1.3's footprint (die, pins, macros,
-fences and power grid unchanged).
-Its RTL is release 1.3's with the register file's two reset mends: an
-AXI4-Lite reset no longer lets a pending copy load the shadow set's reset
-values, and the core reset no longer gates the AXI4-Lite readies (run
-reset-mends; the release notes give both).
-Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=7` on run
-layout-1.4's route, ended `SIGNOFF PASS` with 28 checks passed under
-each configuration (run signoff-1.4), and `signoff run --release` under
-each ended `SIGNOFF PASS` with 29 checks, the record check among them (run
+The RTL here is not laid out.
+It is release 1.4's RTL with the mend of DR-15: the horizontal inverse
+update weighs each detail by the forward's table index, carried in the
+stores' free words (run index-queue-mend; design review, DR-15).
+Release 1.4, commit `1b8820c`, is the last finished layout: its RTL signed
+off at 1.06 GHz (`signoff/eaw.toml`) and at 1.15 GHz
+(`signoff/eaw_1150.toml`), `SIGNOFF PASS` with 28 checks under each
+configuration (run signoff-1.4) and 29 in `signoff run --release` (run
 release-1.4).
-Release 1.3 (`3d00f95`, run signoff-1.3) stays buildable from its own
-commit.
+The figures below are release 1.4's.
 The constraints take `core_clk`'s period from `EAW_CORE_PERIOD`, 869 ps
 unless it is set, and `signoff/eaw.toml` sets 943.
 
@@ -41,7 +36,6 @@ These items stay open in `tb/pending`, and no check fails on them:
 
 - `cells_planned`: synthesis gives 103,789 cells (run layout-1.4), 2.2 times the requirements' first estimate of about 48,000, and the size check plans the locked limits' 96,000.
 - `high_contrast_wrap`: details wrap above the wrap-free local contrast (design review DR-14); coefficients that keep their true values do not fit the nine macros (run coefficient-range).
-- `horizontal_update_weights`: the horizontal inverse update weighs with details rebuilt from modified bands (DR-15). `make weights` fails on the design for it (40, 88 and 184 of 512 samples off by up to 31 codes) and is left out of `make ci`. The one mend that fits the nine macros by count, a queue of the forward's 4-bit table indices a level, was built and passes that bench, but its 160 words lie outside the stores' regions, and the locked testbench fails it (run index-queues).
 - `mutant_active_table_bit`: mutant 14 survives the locked testbench and is caught only by the differential comparison.
 
 The release history is in the Cusk-EAW release notes, and the classes of
