@@ -513,6 +513,12 @@ the differential comparison with release 1.1 in two of three random runs
 locked testbench loads an odd value there and reaches it.
 Since the testbench is locked, it stands in the open items as
 ``mutant_active_table_bit``.
+On commit ``a5e6ca0``, which added the detail-index queues, the check
+caught 29 of 30 and 19 of 20, with 99.7% of lines and 99.1% of branches
+covered (``make function`` at ``a5e6ca0``).
+The same table bit survives as mutant 15, and survivor 105 is the one
+below; the queues' new expressions changed the draw, which no longer holds
+a mutation of ``u_l23`` reader 2's fetch pointer (survivor 29 before).
 
 In release 1.1 the three survivors below change neither a port nor a macro
 pin, from any state that the reset leaves, so no test at the ports or at
