@@ -502,6 +502,9 @@ cell area at the same function.
 The final database of release 1.2 holds 112,111 cells and 17,032
 um\ :sup:`2` of standard cells once scan, the clock tree, the repair and the
 ECO are in (run signoff-1.2).
+The detail-index queues that mend DR-15 bring flat synthesis to 106,943
+cells and 14,169 um\ :sup:`2` of standard cells besides the macros (run
+layout-1.5).
 The requirements' first estimate was about 48,000 cells, and trial
 synthesis put every table depth far above it (see the run record Trial
 synthesis and weight-table depth).

@@ -34,7 +34,7 @@ unless it is set, and `signoff/eaw.toml` sets 943.
 
 These items stay open in `tb/pending`, and no check fails on them:
 
-- `cells_planned`: synthesis gives 103,789 cells (run layout-1.4), 2.2 times the requirements' first estimate of about 48,000, and the size check plans the locked limits' 96,000.
+- `cells_planned`: synthesis gives 106,943 cells (run layout-1.5), 2.2 times the requirements' first estimate of about 48,000, and the size check plans the locked limits' 96,000.
 - `high_contrast_wrap`: details wrap above the wrap-free local contrast (design review DR-14); coefficients that keep their true values do not fit the nine macros (run coefficient-range).
 - `mutant_active_table_bit`: mutant 15 (14 in earlier draws) survives the locked testbench and is caught only by the differential comparison.
 
