@@ -35,7 +35,7 @@ fixed core of 263.52 x 164.70 um, a placement density of 0.431.
    * - global route with its repair
      - 20 min 46 s
    * - detailed route (10 threads)
-     - started at 19:54
+     - 2 h 16 min
 
 Synthesis and placement shared the machine with RTL simulations, and the
 global route with a clean-clone CI run, so their times are longer than
@@ -65,4 +65,22 @@ against the extracted wires (run correlation), so the route went on.
 Detailed route
 --------------
 
-The detailed route started at 19:54 from the global route above.
+The router ended its own passes with no violation: 32,579 after the
+initial route, then 4,069, 2,841, 123, 9, 2, 1, 1 and 0 (release 1.4:
+zero after pass 8)::
+
+   5_2_route    Elapsed time: 2:15:54[h:]min:sec. CPU time: user 71148.62 sys 1222.97 (887%). Peak memory: 44703864KB.
+   [INFO DRT-0267] cpu time = 18:59:45, elapsed time = 02:08:11, memory = 38638.49 (MB), peak = 43656.12 (MB)
+   Total wire length = 713500 um.
+   Total number of vias = 1149304.
+
+The router counted a peak of 43.7 GB and the process's resident peak was
+44.7 GB (release 1.4: 43.6 and 44.7 GB); the swap file stayed unused at
+each reading taken during the route.
+The route took 31 minutes longer than release 1.4's, with 4.9% more wire.
+
+.. image:: img/layout-1.5-routed.png
+
+The routed database of run layout-1.5 (``5_2_route_drt.odb``, before the
+ECO), drawn by ``scripts/layout_routed.tcl``: standard cells, the nine
+macros, the supply straps and the signal wires.
