@@ -128,9 +128,10 @@ remove_fillers
 # and left 3,073 violations for passes that took 43 to 70 minutes each in
 # the flow's own route. Without them (ECO_HOLD=0, the default) the ECO keeps
 # only the swaps that leave every routing shape in place, and reverts any
-# other resize of the setup repair. It also leaves out the end of the
-# incremental global route, which takes the wires off every net of a
-# swapped cell (41 nets for 14 swaps in run closure-2-eco). Its start stays:
+# other resize of the setup repair. Unless a slew fix or a delay cell below
+# touches a net, it also leaves out the end of the incremental global route,
+# which takes the wires off every net of a swapped cell (41 nets for 14 swaps
+# in run closure-2-eco). Its start stays:
 # without it the global router's callback on each swap crashes (signal 11
 # in grt::GlobalRouter::addDirtyNet).
 set hold_eco [expr {[info exists ::env(ECO_HOLD)] ? $::env(ECO_HOLD) : 0}]
@@ -281,11 +282,12 @@ if {!$hold_eco} {
 }
 
 # endpoints left by the repair
-# The repair leaves some scan hops driven straight from a flop's output
-# (RSZ-0066), so a delay cell goes in front of each pin still below zero
-# whose setup slack covers it.
+# The buffer repair leaves some scan hops driven straight from a flop's
+# output (RSZ-0066), and the swaps can leave a pin they cannot reach (run
+# signoff-1.5: a macro address pin at -1.2 ps at FF), so a delay cell goes in
+# front of each pin still below zero whose setup slack covers it.
 set patched 0
-foreach round [expr {$hold_eco ? {1 2 3} : {}}] {
+foreach round {1 2 3} {
   set pins [dict create]
   foreach corner $::env(CORNERS) {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
@@ -307,6 +309,91 @@ foreach round [expr {$hold_eco ? {1 2 3} : {}}] {
   }
 }
 puts "eco: $patched delay cells in front of endpoints left by the repair"
+
+# max slew on the extracted wires
+# The flow judges slew on estimated wires, and a long net can come out over
+# the Liberty limit once extracted (run signoff-1.5: a 98-pin scan enable
+# from a BUFx10 read 334 ps at SS against 320). The driver of each such net
+# takes a cell of its family with at least 1.5 times its drive, up to three
+# rounds, and its nets are routed again below.
+proc drive_of {name} {
+  if {![regexp {^(.+)x(\d+)(p(\d+))?(f?)_(ASAP7_75t_[A-Z]+)$} $name -> base whole - frac - vt]} {
+    return ""
+  }
+  return [list $base [expr {$whole + ($frac eq "" ? 0 : "0.$frac")}] $vt]
+}
+
+proc stronger_master {master} {
+  set drive [drive_of [$master getName]]
+  if {$drive eq ""} {
+    return ""
+  }
+  lassign $drive base strength vt
+  set best ""
+  set best_strength 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set other [drive_of $name]
+      if {$other eq "" || [lindex $other 0] ne $base || [lindex $other 2] ne $vt ||
+          [string match *x1p* $name] || [string match *xp* $name]} {
+        continue
+      }
+      set other_strength [lindex $other 1]
+      if {$other_strength >= 1.5 * $strength && ($best eq "" || $other_strength < $best_strength)} {
+        set best $candidate
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+
+proc slew_violators {} {
+  set pins [dict create]
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[string match "*(VIOLATED)*" $line]} {
+        dict set pins [lindex $line 0] [lindex $line 2]
+      }
+    }
+  }
+  return $pins
+}
+
+set upsized 0
+foreach round {1 2 3} {
+  set drivers [dict create]
+  dict for {name slew} [slew_violators] {
+    set iterm [$block findITerm [regsub -all {[][]} $name {\\&}]]
+    if {$iterm eq "NULL"} {
+      puts "eco: no pin $name in the database"
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {inst_name inst} $drivers {
+    set master [stronger_master [$inst getMaster]]
+    if {$master eq ""} {
+      puts "eco: $inst_name ([[$inst getMaster] getName]) drives a net over its slew limit and has no stronger cell"
+      continue
+    }
+    puts "eco: $inst_name [[$inst getMaster] getName] to [$master getName] for slew"
+    $inst swapMaster $master
+    incr upsized
+  }
+}
+puts "eco: $upsized drivers upsized for slew, [dict size [slew_violators]] pins over the slew limit left"
 
 # New and resized cells are legalized while the rest stays locked.
 set locked {}
@@ -358,7 +445,7 @@ puts "eco: $added cells added, $swapped threshold swaps, [dict size $touched] ne
 # On a routed database the global router counts the detailed wires against
 # its capacity and reports congestion (GRT-0116) for a few rerouted nets, so
 # the guides are kept and the detailed router resolves them.
-if {$hold_eco} {
+if {$hold_eco || [dict size $touched] > 0} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 }
