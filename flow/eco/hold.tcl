@@ -541,8 +541,10 @@ puts "eco: $moved clock pins to move"
 # nets (41 nets for 14 swaps in run closure-2-eco, though a swap by odb
 # alone keeps them), so flow/eco/route.tcl makes the same swaps on the
 # routed database instead.
+# With a cell added or resized the edited database goes to the route as it
+# is, and the swaps file stays empty.
 set swaps [open $::env(ECO_OUT).swaps w]
-if {!$hold_eco} {
+if {!$hold_eco && $added == 0 && [dict size $touched] == 0} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
