@@ -50,6 +50,25 @@ Every figure below names the run that made it, and the run table in
      - not run to its end
      - not signed off
 
+Since release 1.4
+-----------------
+
+The RTL on ``main`` mends DR-15 and is not released.
+Its horizontal inverse update weighs each detail with the weight that the
+forward update gave it, from the forward's 4-bit table index, which a queue
+a level carries in the stores' free words (Cusk-EAW microarchitecture,
+Detail indices; run index-queue-mend).
+At a gain other than unity or a threshold other than zero its output
+differs from release 1.4's, and a step keeps its two sides where release
+1.4 darkened the samples beside it; at unity gain and zero coring it is
+release 1.4's.
+``WEIGHT_DEPTH`` has one legal value, 16, and the register map, the ports,
+the latency and the frame time are unchanged.
+One layout of it on release 1.4's footprint routed without violation
+(run layout-1.5), and its whole sign-off run failed the routing check alone
+under both grades on two corner-spacing markers that the ECO's route left
+(run signoff-1.5), so release 1.4 stays the current release.
+
 Release 1.4
 -----------
 
