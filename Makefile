@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 RTL_FILES := $(if $(RTL),$(RTL),$(wildcard rtl/*.sv))
 
-.PHONY: platform synth plan floorplan place cts route eco final signoff early clean-flow
+.PHONY: platform synth plan floorplan place cts route route_check eco final signoff early clean-flow
 
 platform:
 	scripts/setup_platform.sh
@@ -117,6 +117,36 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	fi; status=$$?; kill $$pruner; exit $$status
 	cp $(RESULTS)/5_2_route.odb $@
 
+# check of the routed database (flow/route_check.tcl): the router's checker
+# on the whole die lists markers, each of which is looked for again in a box
+# round it, ROUTE_CHECK_SHARES sessions of one thread side by side; the
+# nets of every marker found again are routed again in the ECO's route.
+# The whole-die run took 5 minutes at 8 threads and 46 GB resident on run
+# layout-1.5's database (1,128 markers).
+ROUTE_CHECK := $(WORK)/route_check
+ROUTE_CHECK_SHARES ?= 14
+route_check_run = ROUTE_CHECK_ODB=$(RESULTS)/5_2_route_drt.odb openroad -no_init -no_splash -threads $(1) \
+	-exit $(CURDIR)/flow/route_check.tcl
+route_check: $(ROUTE_CHECK)/nets
+$(STAMPS)/route_check: $(STAMPS)/route FORCE
+	$(call stamp,flow/route_check.tcl,route,$(ROUTE_CHECK)/nets)
+$(ROUTE_CHECK)/nets: $(STAMPS)/route_check $(RESULTS)/5_2_route_drt.odb
+	rm -rf $(ROUTE_CHECK) && mkdir -p $(ROUTE_CHECK)
+	ROUTE_CHECK_MODE=die ROUTE_CHECK_OUT=$(ROUTE_CHECK)/die $(call route_check_run,$(NUM_CORES)) \
+		>$(ROUTE_CHECK)/die.log 2>&1 || { tail -20 $(ROUTE_CHECK)/die.log; exit 1; }
+	grep '^route check' $(ROUTE_CHECK)/die.log
+	pids=; for k in $$(seq 0 $$(($(ROUTE_CHECK_SHARES) - 1))); do \
+	  ROUTE_CHECK_MODE=confirm ROUTE_CHECK_IN=$(ROUTE_CHECK)/die ROUTE_CHECK_SHARE="$$k $(ROUTE_CHECK_SHARES)" \
+	    ROUTE_CHECK_OUT=$(ROUTE_CHECK)/confirmed.$$k $(call route_check_run,1) >$(ROUTE_CHECK)/confirm.$$k.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h 'route check: share' $(ROUTE_CHECK)/confirm.*.log; \
+	test $$status = 0 || { tail -5 $(ROUTE_CHECK)/confirm.*.log; exit 1; }
+	ROUTE_CHECK_MODE=nets ROUTE_CHECK_IN="$$(ls $(ROUTE_CHECK)/confirmed.*)" ROUTE_CHECK_OUT=$@.new $(call route_check_run,1) \
+		>$(ROUTE_CHECK)/nets.log 2>&1 || { tail -20 $(ROUTE_CHECK)/nets.log; exit 1; }
+	grep '^route check' $(ROUTE_CHECK)/nets.log
+	mv $@.new $@
+
 # hold ECO on the routed database, then the fill cells
 # Sign-off's timing of the routed database gives the figures before the ECO
 # and the parasitics that it repairs on; its verdict is expected to fail on
@@ -125,7 +155,7 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 ECO_SIGNOFF := $(WORK)/eco_signoff
 ECO_SPEF := $(ECO_SIGNOFF)/run/parasitics/SS.spef
 ECO_REROUTE := $(WORK)/eco_reroute_pins
-ECO_ROUTE_TRIES ?= 6
+ECO_ROUTE_TRIES ?= 8
 # The clock-pin moves are on. Routed with every other wire held they once
 # left end-of-line and corner markers that the router did not see (run
 # signoff-eco-held); a check in a session of its own (flow/eco/check.tcl)
@@ -152,17 +182,19 @@ $(RESULTS)/5_2_eco_edit.odb: $(STAMPS)/eco_edit $(ECO_SPEF)
 	rm -f $@ $@.swaps $(ECO_REROUTE)
 	$(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold \
 		ECO_IN=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$@ ECO_SPEF=$(ECO_SPEF)
+# The route starts with the nets of the routed database's markers
+# (route_check) on the list of nets routed again.
 # A router stop on a pin without an access point (DRT-1231) adds the pin to
 # the list whose nets are routed again, and the route runs again; so does a
 # marker that the check of the routed nets in a new session
 # (flow/eco/check.tcl) finds between a routed net and another, for which the
 # check itself lists the other net. Each try's logs are kept as
 # 5_2_eco_route.log.N and 5_2_eco_check.log.N.
-$(STAMPS)/eco: $(STAMPS)/eco_edit FORCE
-	$(call stamp,flow/eco/route.tcl flow/eco/check.tcl,eco_edit,$(RESULTS)/5_route.odb)
-$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb
+$(STAMPS)/eco: $(STAMPS)/eco_edit $(STAMPS)/route_check FORCE
+	$(call stamp,flow/eco/route.tcl flow/eco/check.tcl,eco_edit route_check,$(RESULTS)/5_route.odb)
+$(RESULTS)/5_route.odb: $(STAMPS)/eco $(RESULTS)/5_2_eco_edit.odb $(ROUTE_CHECK)/nets
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $@
-	rm -f $(ECO_REROUTE) && touch $(ECO_REROUTE)
+	rm -f $(ECO_REROUTE) && cp $(ROUTE_CHECK)/nets $(ECO_REROUTE)
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  $(ORFS) $(LATE_VT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 	    ECO_IN=$(RESULTS)/5_2_eco_edit.odb ECO_BASE=$(RESULTS)/5_2_route_drt.odb ECO_OUT=$(RESULTS)/5_2_route.odb ECO_REROUTE_PINS=$(ECO_REROUTE) ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES); \
