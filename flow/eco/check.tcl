@@ -50,6 +50,37 @@ proc wire_box {net} {
 # again with the others, so that the router judges the pair in full. A
 # marker on routed nets alone, or against a cell or obstruction, ends the
 # stage.
+# A box that spans several of the checker's tiles also gives markers at the
+# edges of its own tiles, which a run in a box round the marker alone does
+# not give (flow/route_check.tcl). A marker among routed nets alone, which
+# would end the stage, counts only when the checker finds it again, of the
+# same type on the same layer, in a box 1 um round it.
+proc found_again {block type layer where file} {
+  if {![regexp {\(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)} $where -> x1 y1 x2 y2]} {
+    error "eco route: unread marker place: $where"
+  }
+  set dbu [$block getDefUnits]
+  drt::check_drc -box [list [expr {round(($x1 - 1) * $dbu)}] [expr {round(($y1 - 1) * $dbu)}] \
+    [expr {round(($x2 + 1) * $dbu)}] [expr {round(($y2 + 1) * $dbu)}]] -output_file $file
+  if {![file exists $file]} {
+    error "eco route: the router's check wrote no report $file"
+  }
+  set f [open $file]
+  set text [read $f]
+  close $f
+  set mtype ""
+  foreach line [split $text "\n"] {
+    if {[regexp {violation type:\s*(.*\S)} $line -> t]} {
+      set mtype [string map {" " _} $t]
+    } elseif {[regexp {bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $line -> a b c d mlayer]} {
+      if {$mtype eq $type && $mlayer eq $layer && $a <= $x2 && $c >= $x1 && $b <= $y2 && $d >= $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc check_routed {block routed report} {
   set dbu [$block getDefUnits]
   set margin $dbu
@@ -90,6 +121,8 @@ proc check_routed {block routed report} {
   set release [dict create]
   set own 0
   set apart 0
+  set edge 0
+  set tries 0
   foreach marker $markers {
     lassign $marker type layer where srcs
     # the report escapes brackets in net names
@@ -120,12 +153,16 @@ proc check_routed {block routed report} {
       foreach name $others {
         dict set release $name 1
       }
-    } else {
+    } elseif {[found_again $block $type $layer $where $report.own[incr tries]]} {
       incr own
+    } else {
+      puts "eco route: check: not found again in a box round it: $type on $layer at $where"
+      incr edge
     }
   }
   puts "eco route: check: [llength $markers] markers round [llength $routed] routed nets,\
-    [dict size $release] held nets to release, $own among routed nets or against cells, $apart between held nets alone"
+    [dict size $release] held nets to release, $own among routed nets or against cells, $apart between held nets alone,\
+    $edge among routed nets not found again"
   return [list [dict keys $release] $own]
 }
 
