@@ -129,6 +129,22 @@ the same fixes gave on the smaller netlist.
        3,561, 2,362, 68, 3, 3 and 0), 102 minutes (run layout-1.2);
        release 1.4: zero after pass 8 (29,481, 3,963, 2,285, 91, 12, 7, 7
        and 0), 104 minutes (run layout-1.4)
+   * - markers the router does not count
+     - the router's last pass counts 0 violations, yet its checker run
+       afresh on the whole routed die finds two corner-spacing markers
+       between nets that the router left (M3, ``net9523`` and
+       ``net10693``; M4, ``net10815`` and ``net11951``); the ECO's check
+       reads only round the nets that the ECO routes, so both stood to
+       sign-off's routing check (run signoff-1.5)
+     - ``make route_check`` (``flow/route_check.tcl``) runs the checker on
+       the whole die, looks for each marker again in a box 1 um round it,
+       since the whole-die run also reports markers at the edges of its
+       own tiles, and the ECO's route starts with the nets of the markers
+       found again on its list
+     - run route-check: 1,128 markers on the whole die (5 minutes at 8
+       threads, 46 GB resident), two found again, the four nets routed
+       again by the ECO's route, which ended clean after five tries;
+       both grades ``SIGNOFF PASS``, routing 6 of 6 (run route-check)
    * - router memory
      - the router's memory grows with the share of a pass done, not with
        threads

@@ -64,10 +64,13 @@ differs from release 1.4's, and a step keeps its two sides where release
 release 1.4's.
 ``WEIGHT_DEPTH`` has one legal value, 16, and the register map, the ports,
 the latency and the frame time are unchanged.
-One layout of it on release 1.4's footprint routed without violation
-(run layout-1.5), and its whole sign-off run failed the routing check alone
-under both grades on two corner-spacing markers that the ECO's route left
-(run signoff-1.5), so release 1.4 stays the current release.
+Its layout on release 1.4's footprint (run layout-1.5) is signed off at
+both grades, ``SIGNOFF PASS`` with 28 checks each (run route-check), after
+a new flow stage, ``make route_check``, found two corner-spacing markers
+that the router's count leaves out and had the ECO's route route their
+nets again.
+No release run has been made of it, so release 1.4 stays the current
+release.
 
 Release 1.4
 -----------

@@ -10,30 +10,25 @@ The block is flat on ASAP7 with nine `fakeram_256x64` line stores, and it
 also carries the capture front end's 288-bit write path to the memory fabric
 through two `fab_clk` register stages each way.
 
-![routed layout](runs/img/signoff-1.4-final.png)
+![routed layout](runs/img/route-check-final.png)
 
-*The final database of release 1.4 (run signoff-1.4: run layout-1.4's route
-with the ECO's 17 threshold swaps and one clock-pin move): standard cells,
-the nine macros, the supply straps and the signal wires. Fill cells are not
-drawn.*
+*The final database of run route-check, the layout of the RTL here: run
+layout-1.5's route with the ECO's 24 threshold swaps, one delay cell, two
+drivers upsized for slew and 88 nets routed again. Standard cells, the nine
+macros, the supply straps and the signal wires; fill cells are not drawn.*
 
 ## Status
 
-The RTL here is not signed off.
+The RTL here is signed off at 1.06 GHz (`signoff/eaw.toml`) and at
+1.15 GHz (`signoff/eaw_1150.toml`): `make signoff SIGNOFF_ARGS=--record`
+ended `SIGNOFF PASS` with 28 checks under each configuration on one final
+database, with the own checks and both grades' views passing (run
+route-check).
 It is release 1.4's RTL with the mend of DR-15: the horizontal inverse
 update weighs each detail by the forward's table index, carried in the
 stores' free words (run index-queue-mend; design review, DR-15).
-One layout of it was made on release 1.4's footprint (run layout-1.5), and
-its whole sign-off run ended `SIGNOFF FAIL` under both grades on the
-routing check alone, with two corner-spacing markers that the ECO's route
-left, 27 checks passed each (run signoff-1.5); no release run was made.
-Release 1.4, commit `1b8820c`, is the last finished layout: its RTL signed
-off at 1.06 GHz (`signoff/eaw.toml`) and at 1.15 GHz
-(`signoff/eaw_1150.toml`), `SIGNOFF PASS` with 28 checks under each
-configuration (run signoff-1.4) and 29 in `signoff run --release` (run
-release-1.4).
-The targets below give release 1.4's figures and those of run
-signoff-1.5's unfinished layout.
+No release run (`signoff run --release`) has been made of it, so release
+1.4, commit `1b8820c`, stays the current release (run release-1.4).
 The constraints take `core_clk`'s period from `EAW_CORE_PERIOD`, 869 ps
 unless it is set, and `signoff/eaw.toml` sets 943.
 
@@ -52,21 +47,20 @@ Each figure names the run that made it; the run table in `runs/` gives
 each run's commit. Release 1.4's figures come from one final database,
 judged under both grades (run signoff-1.4 unless named).
 
-The layout of the RTL here, which is not signed off, read as follows in
-its sign-off run (run signoff-1.5, both grades on one final database).
-Releasing the four nets of the two markers to the ECO's route and running
-the final stages and both sign-off runs again is the open step.
+The layout of the RTL here read as follows in its sign-off run (run
+route-check, both grades on one final database).
 
 | figure | at 1.15 GHz | at 1.06 GHz |
 |---|---|---|
-| verdict | `SIGNOFF FAIL`: routing (corner spacing on M3 and M4, one marker each); 27 checks passed | the same |
-| setup WNS `func` SS, TT, FF | +18.9, +137.6, +175.0 ps; TNS 0 | +92.9, +211.6, +249.0 ps; TNS 0 |
-| setup WNS `shift` SS, TT, FF | +6,447.0, +6,551.7, +6,597.9 ps | the same |
+| verdict | `SIGNOFF PASS`, 28 checks | `SIGNOFF PASS`, 28 checks |
+| setup WNS `func` SS, TT, FF | +18.9, +137.5, +173.9 ps; TNS 0 | +92.9, +211.5, +247.9 ps; TNS 0 |
+| setup WNS `shift` SS, TT, FF | +6,447.0, +6,551.7, +6,598.9 ps | the same |
 | hold WNS `func` and `shift` SS, TT, FF | +23.3, +14.1, +0.6 ps | the same |
 | cells, area | 106,943 synthesized (run layout-1.5), 116,732 placed; 17,926 um2 of standard cells, 56.3% of the core with the macros | the same |
 | workload power at TT, IR drop | 91.50 mW; 1.81% | 84.58 mW; 1.67% |
 | frame time, latency | 48.92 ms; 3,784 cycles | 53.11 ms; 3,784 cycles |
-| routing | 713,530 um; global route without overflow (21.71%), router clean after pass 8 (run layout-1.5); two markers after the ECO's route | the same |
+| routing | 713,534 um; global route without overflow (21.71%), router clean after pass 8 (run layout-1.5); the route check's two markers and the ECO's nets routed again in five tries, 0 markers at sign-off | the same |
+| hand-off views | boundary check within 4.8, 3.0 and 2.1 ps at SS, TT and FF | the same |
 
 The table below gives release 1.4's figures.
 
@@ -124,7 +118,7 @@ does not apply.
 |---|---|
 | `make ci` | the test command: model tests, store-table check, `signoff run --only lock,design,bench,mutants,coverage`, the reset, weight and width benches (`make resets`, `make weights`, `make widths`), and the flow through global placement with the early sign-off runs and the floorplan check (`.ci/run` calls it) |
 | `make platform` | run-time ASAP7 platform copy under `build/platform`, without 256x128 views |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); the repair makes threshold swaps (LVT to SLVT for setup, to RVT for hold), which keep every wire, gives the driver of a net over its slew limit on extracted wires a stronger cell of its family, puts a delay cell before a hold pin that the swaps leave below zero, and moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock (`ECO_CLOCK_MOVES=0` leaves the moves out); `ECO_HOLD=1` adds hold buffers; the moved and added nets are routed while every other net holds its wire as fixed special shapes, and a check in a session of its own (`flow/eco/check.tcl`) reads the router's checker round each routed net and has the route tried again with any net that a marker pairs with a routed one |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `route_check`, `eco`, `final` | flow stages, each saving its database under `build/flow` and redone only when its inputs' content changes; `route` goes on from the router's newest pass after a stop; `route_check` runs the router's checker on the whole routed die and looks for each marker again in a box 1 um round it (`flow/route_check.tcl`), since the whole-die run also reports markers at the edges of its own tiles, and lists the nets of the markers found again; `eco` runs sign-off's slack check on the routed database, the repair on its parasitics (`flow/eco/hold.tcl`) and the ECO's route (`flow/eco/route.tcl`); the repair makes threshold swaps (LVT to SLVT for setup, to RVT for hold), which keep every wire, gives the driver of a net over its slew limit on extracted wires a stronger cell of its family, puts a delay cell before a hold pin that the swaps leave below zero, and moves each register clock pin more than 50 um from its leaf buffer to the nearest leaf of the same gated clock (`ECO_CLOCK_MOVES=0` leaves the moves out); `ECO_HOLD=1` adds hold buffers; the moved and added nets and those of `route_check`'s list are routed while every other net holds its wire as fixed special shapes, and a check in a session of its own (`flow/eco/check.tcl`) reads the router's checker round each routed net and has the route tried again with any net that a marker pairs with a routed one |
 | `make early` | `signoff run --early` on the placed database for both grades, `signoff/eaw.toml` into `build/early` and `signoff/eaw_1150.toml` into `build/early_1150`; CI's early run judges both as well |
 | `make views` | hand-off views of the final database, the 1.15 GHz grade's under `build/views` and, with `EAW_CORE_PERIOD=943 make views VIEWS_OUT=build/views_1060`, the 1.06 GHz grade's (`make signoff` writes both; see the integration notes) |
 | `make signoff` | the flow to GDS, the whole sign-off run of both configurations on the one final database (`signoff/eaw.toml` into `build/signoff`, `signoff/eaw_1150.toml` into `build/signoff_1150`; `SIGNOFF_ARGS=--record` keeps their figures), the project's own checks on the final database (floorplan and scan targets, scan shift through every chain, four-state check), and the hand-off views with their boundary check |
