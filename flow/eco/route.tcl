@@ -11,8 +11,10 @@
 # Each pin listed in ECO_REROUTE_PINS, one a line as the router names it
 # ('#' starts a comment line), has its net's wire taken away and routed
 # again; make adds the pin of each such stop to the list and runs this
-# again. A line 'net NAME' does the same for the net NAME: the check of the
-# routed nets in a session of its own (flow/eco/check.tcl) adds such lines.
+# again. A line 'net NAME' does the same for the net NAME: the list starts
+# with the nets of the routed database's markers (flow/route_check.tcl), and
+# the check of the routed nets in a session of its own (flow/eco/check.tcl)
+# adds such lines.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 # Threshold swaps alone (flow/eco/hold.tcl without hold buffers) are made
@@ -103,7 +105,7 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] && [file exists $::env(ECO_R
         odb::dbWire_destroy $wire
         incr rerouted
       }
-      puts "eco route: net [$net getName] routed again, released by an earlier try's check"
+      puts "eco route: net [$net getName] routed again, named on the list"
       continue
     }
     set cut [string last / $line]
