@@ -172,7 +172,9 @@ Not run
 -------
 
 No release run (``signoff run --release``) was made, so no release 1.5.
-``.ci/run`` was not run on a clean clone after these commits; they change
-the flow after placement and the documents, which CI does not run.
+``.ci/run`` on a clean clone of ``84d4796`` with an empty ``HOME`` passed
+(``ci: 7 passed, 0 failed``, 06:05 to 06:15); later commits change
+documents and a comment and log line of the ECO's route, which CI does not
+run.
 The macro's power and every slack into or out of a macro rest on its
 typical-only view and are estimates.

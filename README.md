@@ -90,7 +90,7 @@ The table below gives release 1.4's figures.
 | detailed route | | 1 h 44 min at 10 threads, peak 43.6 GB as the router counts it, 44.7 GB resident (run layout-1.4) | | 1 h 59 min, 41.6 GB (grade-2) |
 | release | sign-off passes on the release | `SIGNOFF PASS`, 29 checks, record 21 of 21 (run release-1.4) | `SIGNOFF PASS`, 29 checks, record 20 of 20 | `SIGNOFF PASS`, 29 checks, record 21 of 21 (release-1.3) |
 | 256x128 references | none | the kit copy has no 256x128 view, and the build stops on a planted reference (run withdrawn-macro) | | |
-| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `c921bb0`, both grades' early runs and the reset, weight and width benches: `ci: 7 passed, 0 failed` in 9.5 minutes, beside a global route of the flow | | |
+| CI | passes, aims at 20 minutes | `.ci/run` from a clean clone with an empty `HOME` at `84d4796`, both grades' early runs and the reset, weight and width benches: `ci: 7 passed, 0 failed` in about 10 minutes (run route-check) | | |
 
 ## Tools
 
