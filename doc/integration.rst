@@ -499,14 +499,3 @@ The tone mapping must treat gains and coring as acting on wrapped values
 where the input has such contrast, which natural images rarely reach (the
 workload image peaks at 9,971 within 29 by 29 samples, with no wrapped
 coefficient), while test charts and clipped highlights beside black can.
-
-The horizontal inverse update takes its neighbor weights from details that
-are rebuilt from the modified ``HL`` and ``HH`` bands, whereas the forward
-update used the unmodified ones.
-With a gain far from unity, or coring, it can weight the two neighbors
-differently from the forward step at a strong edge crossed by a row, and
-leave a faint halo one sample wide beside the edge (a gain of 1/8 turns
-details of 8 and 1000 into 1 and 125, which get the same weight).
-The vertical update has no such fault.
-Downstream processing must expect such halos at high-contrast vertical
-edges when the detail gains are well below unity.
